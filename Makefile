@@ -7,7 +7,7 @@ SIGNOFF      ?= signoff
 CONFIG       := signoff/dpin.toml
 export TMPDIR := /tmp
 
-.PHONY: all ci model tests bench function early signoff eco handoff clean
+.PHONY: all ci model tests bench function early signoff handoff clean
 
 all: place
 
@@ -54,27 +54,9 @@ signoff: final
 	exit $$status
 
 # ---------------------------------------------------------------------------
-# ECO on the routed database of a variant, then the finishing stage
-# ---------------------------------------------------------------------------
-eco:
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco
-	$(ORFS) finish
-
-# ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
-HANDOFF = build/handoff
-
-handoff: final
-	mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/dpin.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/dpin.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/dpin.spef
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk \
-	    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS='$(FLOW_DONT_USE)' generate_abstract
-	cp $(FLOW_RESULTS)/dpin.lef $(FLOW_RESULTS)/dpin*.lib $(HANDOFF)/ 2>/dev/null || true
-	$(MAKE) --no-print-directory check-gray OWN_REPORTS=$(HANDOFF)
+include scripts/handoff.mk
 
 clean:
 	rm -rf build/flow build/signoff build/reports build/handoff

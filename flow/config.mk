@@ -16,6 +16,7 @@ export NUM_CORES       = 8
 export VERILOG_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SDC_FILE       = $(DPIN_FLOW)/flow.sdc
 export DPIN_SDC_FILE  = $(DPIN_FLOW)/flow.sdc
+export DPIN_SHIFT_SDC_FILE = constraints/shift.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # -----------------------------------------------------------------------------
@@ -72,6 +73,8 @@ export MAX_ROUTING_LAYER   = M7
 
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DPIN_FLOW)/place_post.tcl
+export PRE_RESIZE_TCL        = $(DPIN_FLOW)/resize_pre.tcl
+export POST_RESIZE_TCL       = $(DPIN_FLOW)/resize_post.tcl
 
 # -----------------------------------------------------------------------------
 # Clock tree

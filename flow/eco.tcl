@@ -1,54 +1,70 @@
 # -----------------------------------------------------------------------------
-# eco.tcl    Repairs on the routed database of dpin
+# eco.tcl    Last timing repairs on the routed database of dpin
 # -----------------------------------------------------------------------------
-# Runs on the results of one flow variant and writes its 5_route.odb again,
-# so that the finishing stage streams the repaired layout.
+# ECO_MODE selects the constraints (func repairs setup and hold, shift hold
+# only) and CORNERS the one corner loaded. 5_route.odb is written again only
+# when the session changed it.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+
+set mode $::env(ECO_MODE)
+set ::clock_tree_built 1
+if {$mode eq "shift"} {
+    file copy -force $::env(DPIN_SHIFT_SDC_FILE) $::env(RESULTS_DIR)/eco_shift.sdc
+    load_design 5_route.odb eco_shift.sdc
+
+    # An ICG whose SE is held at 1 passes no clock edge in the timer, so
+    # scan_en is left free to time the registers behind the clock gates.
+    unset_case_analysis [get_ports scan_en]
+} else {
+    load_design 5_route.odb 5_route.sdc
+}
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Routed slack
+# -----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+proc eco_slack {} {
+    list [sta::format_time [sta::worst_slack_cmd max] 4] [sta::format_time [sta::worst_slack_cmd min] 4]
+}
+
+lassign [eco_slack] setup hold
+utl::report "eco: $mode $::env(CORNERS) before repair, worst setup $setup, worst hold $hold"
+set repair_setup [expr {$mode eq "func" && $setup < 0}]
+set repair_hold  [expr {$hold < 0}]
+if {!$repair_setup && !$repair_hold} {
+    utl::report "eco: $mode $::env(CORNERS) needs no repair"
+    exit
+}
+
+# -----------------------------------------------------------------------------
+# Repair and incremental routing
+# -----------------------------------------------------------------------------
 
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 
-# Nets held constant by case analysis
-# repair_design leaves a net that case analysis holds constant, so the
-# inverter of test_mode kept 28 loads with 0.83 ns of slew. It is repaired
-# with test_mode free and then held again.
-unset_case_analysis [get_ports test_mode]
-repair_design
-set_case_analysis 0 [get_ports test_mode]
-
-# Buffers at the scan ports
-# The scan chains reach scan_in and scan_out after the flow buffered the
-# ports, so each of these ports gets its own buffer now.
-foreach name [concat [lmap i {0 1 2 3 4 5 6 7} {string cat "scan_in\[$i\]"}] \
-                     [lmap i {0 1 2 3 4 5 6 7} {string cat "scan_out\[$i\]"}]] {
-    set bterm [[ord::get_db_block] findBTerm $name]
-    set net [$bterm getNet]
-    set buffered 0
-    foreach iterm [$net getITerms] {
-        if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-            set buffered 1
-        }
-    }
-    if {!$buffered} {
-        regsub -all {[\[\]]} $name _ plain
-        insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
-            -buffer_name port_buffer_$plain -net_name port_net_$plain
-    }
+if {$repair_setup} {
+    repair_timing -setup -setup_margin 3 -skip_last_gasp
 }
-
-# Last setup and hold misses
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+if {$repair_hold} {
+    repair_timing -hold -hold_margin 3 -allow_setup_violations
+}
 
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_${mode}_$::env(CORNERS)_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+lassign [eco_slack] setup hold
+utl::report "eco: $mode $::env(CORNERS) after repair, worst setup $setup, worst hold $hold"
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -41,5 +41,10 @@ foreach row [$block getRows] {
 # Scan flops
 # -----------------------------------------------------------------------------
 
+# The axil_clk divider is clocked from the port ahead of the core tree, so it
+# stays a plain flop outside the chains.
+source [file dirname [info script]]/clock_tree.tcl
 source [file dirname [info script]]/scan.tcl
-scan_replace_flops
+set divider [clock_divider axil_clk]
+utl::report "scan: [$divider getName] kept out of the chains"
+scan_replace_flops [list $divider]

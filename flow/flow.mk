@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DONT_USE_CELLS='$(FLOW_DONT_USE)' \
        $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route final place-check place-check-test
+.PHONY: synth floorplan place cts route eco final place-check place-check-test
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -44,7 +44,24 @@ cts:
 route:
 	$(ORFS) route
 
-final:
+# The ECO stage repairs the last setup and hold misses on the routed
+# database in one session for each mode and corner, because with both corners
+# loaded the divided clock takes the slow latency at the fast corner too.
+ECO_DONE  = $(FLOW_RESULTS)/5_eco.done
+ECO_STEPS = func:slow func:fast shift:fast shift:slow
+
+$(ECO_DONE):
+	$(ORFS) route
+	for step in $(ECO_STEPS); do \
+	    mode=$${step%:*}; corner=$${step#*:}; \
+	    $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${mode}_$${corner} \
+	        ECO_MODE=$$mode CORNERS=$$corner || exit 1; \
+	done
+	touch $@
+
+eco: $(ECO_DONE)
+
+final: $(ECO_DONE)
 	$(ORFS) finish
 
 # -----------------------------------------------------------------------------

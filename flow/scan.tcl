@@ -7,13 +7,14 @@ set ::scan_chain_count 8
 # Each plain flop becomes the SDFH flop of the same drive and flavour, keeps
 # its name, D, CLK and QN, and takes SE from scan_en. SI stays open until the
 # chains are stitched after global placement.
-proc scan_replace_flops {} {
+proc scan_replace_flops {{keep {}}} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
     set scan_enable [[$block findBTerm scan_en] getNet]
 
     set replaced 0
     foreach inst [$block getInsts] {
+        if {$inst in $keep} continue
         if {![regexp {^DFFHQN(x[0-9])_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> drive flavour]} {
             continue
         }

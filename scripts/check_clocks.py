@@ -190,6 +190,15 @@ foreach clock [all_clocks] {
     puts "CLOCK [get_property $clock name] [get_property $clock is_generated] $arrival $root"
 }
 
+# The register behind a generated clock's source is the root of that clock's
+# tree, not a sink of its master.
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} continue
+    foreach pin [get_fanin -to [get_property $clock sources] -flat -startpoints_only] {
+        puts "GENERATOR [get_property $clock name] [get_full_name $pin]"
+    }
+}
+
 set count 0
 dict for {name item} $sinks {
     lassign $item kind pin
@@ -213,6 +222,7 @@ def parse_sinks(text):
     clocks = {}
     sinks = []
     problems = []
+    generators = {}
     records = 0
     end = None
     for line in text.splitlines():
@@ -248,6 +258,10 @@ def parse_sinks(text):
             sinks.append({"clock": fields[1], "kind": fields[2], "late": late, "early": early,
                           "name": fields[5]})
             records += 1
+        elif key == "GENERATOR":
+            if len(fields) != 3:
+                raise CheckError(f"unparsed line: {line}")
+            generators[fields[2]] = fields[1]
         elif key in ("UNCLOCKED", "MULTIPLE"):
             if len(fields) < 3:
                 raise CheckError(f"unparsed line: {line}")
@@ -263,7 +277,20 @@ def parse_sinks(text):
         raise CheckError(f"the session reported {end} sinks, {records} parsed")
     if not sinks:
         raise CheckError("no clock sink found")
-    return clocks, sinks, problems
+    return clocks, sinks, problems, generators
+
+
+def remove_generators(sinks, generators):
+    """Sinks without the generated clocks' divider registers, and the notes on those."""
+    kept = []
+    notes = []
+    for sink in sinks:
+        if sink["name"] in generators:
+            notes.append(f"{sink['name']} on {sink['clock']} at {sink['late']:.1f} ps is the root of "
+                         f"{generators[sink['name']]}, outside the skew of {sink['clock']}")
+        else:
+            kept.append(sink)
+    return kept, notes
 
 
 def judge_clocks(mode, corner, clocks, sinks, problems):
@@ -334,6 +361,7 @@ def main(argv=None):
 
     rows = []
     failures = []
+    notes = []
     try:
         check_inputs(arguments.odb, *[repository_path(MODES[mode]) for mode in arguments.modes])
         print(f"database    {os.path.relpath(arguments.odb, ROOT)}")
@@ -341,10 +369,19 @@ def main(argv=None):
             libraries = flow_libraries(corner)
             spef, source = corner_parasitics(arguments.spef, corner, arguments.estimate)
             print(f"parasitics  {corner}: {source}")
-            for mode in arguments.modes:
+            # Shift mode has no generated clock, so the divider registers
+            # come from the functional session of the same corner.
+            generators = None
+            for mode in sorted(arguments.modes, key=lambda name: name != "func"):
                 script = session_script(libraries, arguments.odb, spef, repository_path(MODES[mode]), SINK_TCL, mode)
                 output = run_openroad(script, arguments.work, f"clocks_{mode}_{corner}", arguments.threads)
-                clocks, sinks, problems = parse_sinks(output)
+                clocks, sinks, problems, found = parse_sinks(output)
+                if mode == "func":
+                    generators = found
+                elif generators is None:
+                    raise CheckError("shift mode needs the functional session for its divider registers")
+                sinks, mode_notes = remove_generators(sinks, generators)
+                notes += [f"{mode}/{corner}: {note}" for note in mode_notes]
                 mode_rows, mode_failures = judge_clocks(mode, corner, clocks, sinks, problems)
                 rows += mode_rows
                 failures += mode_failures
@@ -358,6 +395,8 @@ def main(argv=None):
     if rows:
         print_table(rows)
         print()
+    for note in notes:
+        print(f"NOTE  {note}")
     for failure in failures:
         print(f"FAIL  {failure}")
     print("check_clocks: " + ("FAIL" if failures else "PASS"))

@@ -503,6 +503,27 @@ def trace_chain(block, start_net, limit, enable_nets):
     return sequence, None
 
 
+def drives_clock_buffer(inst, depth=2):
+    """A clock divider flop: its output reaches a clock buffer wrapper cell
+    (u_cell of dpin_clock_buffer) through at most two inverters or buffers."""
+    nets = [iterm.getNet() for iterm in inst.getITerms()
+            if iterm.isOutputSignal() and iterm.getNet() is not None]
+    for _ in range(depth + 1):
+        following = []
+        for net in nets:
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                load = iterm.getInst()
+                if re.search(r"_buffer\.u_cell$", load.getName()):
+                    return True
+                if re.match(r"^(INV|BUF)", load.getMaster().getName()):
+                    following += [pin.getNet() for pin in load.getITerms()
+                                  if pin.isOutputSignal() and pin.getNet() is not None]
+        nets = following
+    return False
+
+
 def check_scan(report, block, chains_path):
     if not os.path.isfile(chains_path):
         report.result("scan/description", False, f"{chains_path} is missing")
@@ -512,8 +533,11 @@ def check_scan(report, block, chains_path):
 
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     plain_flops = [inst for inst in block.getInsts() if re.match(r"^DFF", inst.getMaster().getName())]
+    dividers = [inst for inst in plain_flops if drives_clock_buffer(inst)]
+    plain_flops = [inst for inst in plain_flops if inst not in dividers]
     report.result("scan/flops", bool(flops) and not plain_flops,
-                  f"{len(flops)} scan flops, {len(plain_flops)} flops without scan")
+                  f"{len(flops)} scan flops, {len(plain_flops)} flops without scan, "
+                  f"{len(dividers)} clock divider flops kept out of the chains")
 
     enable_nets, enabled = enable_network(block)
     lengths = []

@@ -29,7 +29,7 @@ def case_text(*parts):
 # -----------------------------------------------------------------------------
 
 def test_clock_skew_insertion_and_missing_arrivals_fail():
-    clocks, sinks, problems = check_clocks.parse_sinks(case_text("clocks_bad", "func_slow.txt"))
+    clocks, sinks, problems, _ = check_clocks.parse_sinks(case_text("clocks_bad", "func_slow.txt"))
     rows, failures = check_clocks.judge_clocks("func", "slow", clocks, sinks, problems)
     text = "\n".join(failures)
     assert "core_clk skew 95.5 ps over 80 ps" in text

@@ -1,0 +1,468 @@
+# -----------------------------------------------------------------------------
+# clock_tree.tcl    Clock structure procedures of dpin
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Queries
+# -----------------------------------------------------------------------------
+
+proc clock_is_register {master} {
+    regexp {^(SDF|DFF|DLL|DHL)} [$master getName]
+}
+
+proc clock_is_gate {master} {
+    regexp {^ICG} [$master getName]
+}
+
+# Clock pins of every macro, by the Liberty clock attribute
+proc clock_macro_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set port [get_lib_pins -quiet */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]]
+            if {$port ne "" && [get_property [lindex $port 0] is_clock]} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+# Combinational cells on a clock port net, other than the tree itself: the
+# test clock gate ahead of the clock muxes
+proc clock_port_gates {port} {
+    set gates {}
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [clock_is_register $master] || [clock_is_gate $master]} continue
+        lappend gates $iterm
+    }
+    return $gates
+}
+
+# Register and macro clock pins behind a net, through buffers, inverters,
+# muxes and clock gates
+proc clock_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [clock_is_register $master]} {
+                if {[[$iterm getMTerm] getName] in {CLK clk wclk rclk}} {
+                    lappend sinks $iterm
+                }
+            } elseif {[clock_is_gate $master]} {
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend queue [[$inst findITerm GCLK] getNet]
+                }
+            } else {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+proc clock_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} { return "" }
+    return $arrival
+}
+
+# Mean, earliest and latest arrival (ps) over a list of clock pins
+proc clock_spread {iterms} {
+    set arrivals {}
+    foreach iterm $iterms {
+        set arrival [clock_arrival $iterm]
+        if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    if {![llength $arrivals]} { return {0 0 0 0} }
+    set sum 0.0
+    foreach arrival $arrivals { set sum [expr {$sum + $arrival}] }
+    list [expr {$sum / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] \
+        [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]
+}
+
+proc clock_source_inst {clock} {
+    set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    [ord::get_db_block] findInst [string range $source 0 [expr {[string last / $source] - 1}]]
+}
+
+proc clock_iterm_location {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# -----------------------------------------------------------------------------
+# Edits
+# -----------------------------------------------------------------------------
+
+# A buffer in front of one load pin, placed next to it
+proc clock_insert_buffer {iterm cell name {location {}}} {
+    set net [$iterm getNet]
+    if {[llength $location]} {
+        lassign $location x y
+    } else {
+        lassign [clock_iterm_location $iterm] x y
+    }
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set buffer [odb::dbInst_create $block $master $name]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    foreach supply {VDD VSS} {
+        [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
+    return $buffer
+}
+
+proc clock_report {label iterms} {
+    lassign [clock_spread $iterms] mean earliest latest count
+    utl::report [format "clock: %-28s %5d sinks  mean %6.1f  min %6.1f  max %6.1f  spread %6.1f ps" \
+        $label $count $mean $earliest $latest [expr {$latest - $earliest}]]
+}
+
+# Nets of one tree from its root, through buffers and inverters only, so that
+# gated branches are left out
+proc clock_tree_nets {root} {
+    set nets {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || $net in $nets} continue
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+    return $nets
+}
+
+proc clock_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# The register whose output, through buffers and inverters, is a clock source
+proc clock_divider {clock} {
+    set inst [clock_source_inst $clock]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        if {[clock_is_register [$inst getMaster]]} { return $inst }
+        set driver [clock_net_driver [[$inst findITerm A] getNet]]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+    }
+    error "clock: no divider register found behind $clock"
+}
+
+# Buffers in front of one load pin until its sinks reach a target mean
+# arrival. Each buffer is placed at the pin, and the arrival is measured
+# again after each one.
+proc clock_delay_to {iterm sinks target cell stem} {
+    set added 0
+    for {set count 0} {$count < 12} {incr count} {
+        estimate_parasitics -placement
+        lassign [clock_spread $sinks] mean
+        set deficit [expr {$target - $mean}]
+        if {$count == 0} { set first $deficit }
+        if {$count > 0} {
+            set step [expr {$previous - $deficit}]
+            if {$deficit < $step / 2.0} break
+        } elseif {$deficit < 8.0} {
+            break
+        }
+        set previous $deficit
+        clock_insert_buffer $iterm $cell ${stem}_$count
+        incr added
+    }
+    utl::report [format "clock: %-28s %2d delay buffers, mean %.1f ps against %.1f ps" \
+        $stem $added $mean $target]
+    return $added
+}
+
+# A macro clock pin on the register tree: a buffer beside the pin, driven
+# from the tree net nearby whose arrival puts the pin closest to its target
+proc clock_hang_macro {iterm root target cell name {delay 25.0}} {
+    lassign [clock_iterm_location $iterm] x y
+    set best ""
+    set best_cost 1e9
+    foreach net [clock_tree_nets $root] {
+        set driver [clock_net_driver $net]
+        if {$driver eq "NULL" || [string match clkbuf_macro_* [[$driver getInst] getName]]} continue
+        set arrival [clock_arrival $driver]
+        if {$arrival eq ""} continue
+        lassign [clock_iterm_location $driver] dx dy
+        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]
+        set cost [expr {abs($arrival + $delay - $target) + 0.5 * $distance}]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} { error "clock: no tree net for [[$iterm getInst] getName]" }
+    $iterm connect $best
+    clock_insert_buffer $iterm $cell $name
+}
+
+# Repeaters from a driver to one load pin, one every spacing along the way
+proc clock_repeat_to {iterm from spacing cell stem} {
+    lassign $from fx fy
+    lassign [clock_iterm_location $iterm] px py
+    set length [expr {abs($px - $fx) + abs($py - $fy)}]
+    set count [expr {int($length / $spacing)}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set fraction [expr {double($index) / ($count + 1)}]
+        set location [list [expr {round($fx + $fraction * ($px - $fx))}] [expr {round($fy + $fraction * ($py - $fy))}]]
+        clock_insert_buffer $iterm $cell ${stem}_$index $location
+    }
+    return $count
+}
+
+# Every net of a clock network from its root, through buffers, inverters and
+# clock gates
+proc clock_network_nets {root} {
+    set nets {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || $net in $nets} continue
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[regexp {^(BUF|INV)} [$master getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[clock_is_gate $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+# The tree builder's latency-matching buffers, taken out again so that the
+# branches can be matched at their leaves
+proc clock_remove_delay_buffers {root} {
+    set removed 0
+    foreach net [clock_network_nets $root] {
+        set driver [clock_net_driver $net]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match delaybuf_* [$inst getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    return $removed
+}
+
+# Register clock pins grouped by the cell that drives their net
+proc clock_leaf_groups {root} {
+    set groups [dict create]
+    foreach net [clock_network_nets $root] {
+        set driver [clock_net_driver $net]
+        if {$driver eq "NULL"} continue
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [clock_is_register [[$iterm getInst] getMaster]]} {
+                lappend registers $iterm
+            }
+        }
+        if {[llength $registers]} { dict set groups $driver $registers }
+    }
+    return $groups
+}
+
+# Registers that share a net with deeper branches move behind a buffer of
+# their own, so that padding them leaves the branches alone.
+proc clock_split_leaves {root cell stem} {
+    set added 0
+    set block [ord::get_db_block]
+    dict for {driver registers} [clock_leaf_groups $root] {
+        set net [$driver getNet]
+        set branches 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [clock_is_register [[$iterm getInst] getMaster]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { incr branches }
+            }
+        }
+        if {$branches == 0} continue
+        set x 0
+        set y 0
+        foreach iterm $registers {
+            lassign [clock_iterm_location $iterm] px py
+            set x [expr {$x + $px / [llength $registers]}]
+            set y [expr {$y + $py / [llength $registers]}]
+        }
+        set name ${stem}_split_$added
+        set master [[ord::get_db] findMaster $cell]
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach supply {VDD VSS} {
+            [$buffer findITerm $supply] connect [$block findNet $supply]
+        }
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr added
+    }
+
+    return $added
+}
+
+# Buffers in front of each leaf driver whose registers come early, so that
+# every leaf reaches the latest leaf's mean arrival
+proc clock_pad_leaves {root cell tolerance stem} {
+    set added 0
+    set target ""
+
+    for {set pass 0} {$pass < 3} {incr pass} {
+        estimate_parasitics -placement
+        set means [dict create]
+        dict for {driver registers} [clock_leaf_groups $root] {
+            dict set means $driver [lindex [clock_spread $registers] 0]
+        }
+        if {$target eq ""} {
+            set target [expr {[tcl::mathfunc::max {*}[dict values $means]] - $tolerance / 2.0}]
+            set pads [clock_pad_branches $root $means $target $cell $stem]
+            incr added $pads
+            utl::report [format "clock: branch pass, target %.1f ps, %d buffers" $target $pads]
+            continue
+        }
+        set pads 0
+        dict for {driver mean} $means {
+            if {$target - $mean <= $tolerance} continue
+            set count [expr {max(1, round(($target - $mean) / $::clock_pad_delay))}]
+            set input [expr {[clock_is_gate [[$driver getInst] getMaster]] ? "CLK" : "A"}]
+            for {set index 0} {$index < $count} {incr index} {
+                clock_insert_buffer [[$driver getInst] findITerm $input] $cell ${stem}_leaf_$added
+                incr added
+                incr pads
+            }
+        }
+        utl::report [format "clock: leaf pass %d, target %.1f ps, %d buffers" $pass $target $pads]
+        if {$pads == 0} break
+    }
+    return $added
+}
+
+# Shared padding: each branch gets, ahead of its first cell, the delay that
+# all of its leaves still lack, so that buffers are shared where a whole
+# branch comes early
+proc clock_pad_branches {root means target cell stem} {
+    set children [dict create]
+    set leaves [dict create]
+    dict for {driver mean} $means {
+        dict set leaves [[$driver getInst] getName] [expr {$target - $mean}]
+    }
+    set top {}
+    foreach net [clock_network_nets $root] {
+        set driver [clock_net_driver $net]
+        set parent [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[clock_is_register [$inst getMaster]]} continue
+            set output ""
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal]} { set output [$pin getNet] }
+            }
+            if {$output eq "" || $output eq "NULL"} continue
+            if {$parent eq ""} {
+                lappend top [$inst getName]
+            } else {
+                dict lappend children $parent [$inst getName]
+            }
+        }
+    }
+    set ::clock_gaps [dict create]
+    set ::clock_branch_count 0
+    foreach name $top { clock_branch_gap $name $children $leaves }
+    set added 0
+    foreach name $top {
+        incr added [clock_pad_branch $name 0.0 $children $cell $stem]
+    }
+    return $added
+}
+
+proc clock_branch_gap {name children leaves} {
+    set gap 1e9
+    if {[dict exists $leaves $name]} { set gap [dict get $leaves $name] }
+    if {[dict exists $children $name]} {
+        foreach child [dict get $children $name] {
+            set gap [expr {min($gap, [clock_branch_gap $child $children $leaves])}]
+        }
+    }
+    dict set ::clock_gaps $name $gap
+    return $gap
+}
+
+proc clock_pad_branch {name given children cell stem} {
+    set added 0
+    set gap [dict get $::clock_gaps $name]
+    if {$gap < 1e8} {
+        set count [expr {int(($gap - $given) / $::clock_pad_delay)}]
+        if {$count > 0} {
+            set inst [[ord::get_db_block] findInst $name]
+            set input [expr {[clock_is_gate [$inst getMaster]] ? "CLK" : "A"}]
+            for {set index 0} {$index < $count} {incr index} {
+                clock_insert_buffer [$inst findITerm $input] $cell ${stem}_branch_[incr ::clock_branch_count]
+                incr added
+            }
+            set given [expr {$given + $count * $::clock_pad_delay}]
+        }
+    }
+    if {[dict exists $children $name]} {
+        foreach child [dict get $children $name] {
+            incr added [clock_pad_branch $child $given $children $cell $stem]
+        }
+    }
+    return $added
+}
