@@ -849,24 +849,84 @@ the ten, and the cell power from the activity of the workload run.
 12. Clock trees
 ===============
 
-The clock trees are built as follows.
+The trees are built from the data flow. The tree builder makes the core,
+axil and lane trees from their roots, and ``flow/cts_post.tcl`` then fixes
+the structure around them. Every object is found by query
+(``flow/clock_tree.tcl``): macro clock pins by their Liberty clock
+attribute, the test clock gate as the one combinational load of the core_clk
+port, the test clock muxes as the loads of that gate, and the divider as the
+register behind axil_clk's source pin. The trees and their targets are given
+in the following table.
 
-=========  ==================================  ================================  =========
-Tree       Root                                Sinks                             Insertion
-=========  ==================================  ================================  =========
-core_clk   North-centre pin                    Lanes, solver, packer, read and   350 ps
+=========  ==================================  ================================  =========  ======
+Tree       Root                                Sinks                             Insertion  Skew
+=========  ==================================  ================================  =========  ======
+core_clk   North-centre pin                    Lanes, solver, packer, read and   350 ps     80 ps
                                                core ports of the ten macros
-axil_clk   Divider buffer, north               Slave and registers, balanced     420 ps
-                                               to core_clk
-rx_clkN    Test mux beside the rx_clkN pin     Lane N's capture logic and EB     350 ps
-                                               write port, within its band
-=========  ==================================  ================================  =========
+axil_clk   Divider flop on the core_clk pin    Slave and registers, at the       420 ps     80 ps
+                                               core_clk mean arrival
+rx_clkN    Test mux beside the rx_clkN pin     Lane N's capture logic and EB     350 ps     80 ps
+                                               write port
+scan_clk   core_clk pin, through the test      Every register                    none       80 ps
+           clock gate and muxes
+=========  ==================================  ================================  =========  ======
 
-The skew within each domain is at most 80 ps. The rx trees are kept near
-150 ps of insertion, because a longer tree turns directly into hold buffers
-on the source-synchronous inputs. The macros' clock pins are balanced with
-the registers that they exchange data with. Skew and insertion are measured
-by the project's own scripts.
+12.1 Core tree
+--------------
+
+The core domain has about 8,700 registers, of which more than half sit behind
+some 100 clock gates. The tree builder puts the gates on a branch of their
+own and matches the two branches with delay buffers near the root, which in
+run 03 left 127.6 ps of skew and 368.1 ps of insertion. Those delay buffers
+are removed after the tree is built. Registers that share a net with deeper
+branches are moved behind a buffer of their own, and every branch and leaf
+whose registers arrive early gets ``BUFx4`` buffers in front of it, shared
+where a whole branch is early, until each leaf's mean arrival lies within
+12 ps of the latest leaf's. The clock wires are estimated on M5
+(``set_wire_rc -clock -layer M5``), where the tree is routed.
+
+12.2 Macro clock pins
+---------------------
+
+The ten macros' 18 clock pins are taken off the net before the tree is built
+and hung on the register tree afterwards. Each pin gets a buffer beside it,
+driven from the tree net whose arrival places the pin 30 ps ahead of the
+mean arrival of its clock's registers. The SRAM inputs need 50 ps of hold, so
+this lead covers most of it with the tree instead of hold buffers, and the
+read paths, which start at the macro, gain the same 30 ps.
+
+12.3 axil_clk
+-------------
+
+The divider flop is clocked from the core_clk pin, ahead of the core tree, so
+that the axil tree starts where the core tree does and its sinks can be
+placed at the core mean arrival. Delay buffers after the divider's clock
+buffer bring the axil mean to the core mean, so that the paths timed both
+ways between the two domains see no skew beyond the trees' own. The divider
+is kept out of the scan chains, because in shift mode it would be the one
+register clocked ahead of the tree. Its only input is the static-phase
+``clk_div_align``, which it samples with the cycle less the tree insertion to
+spare. It is listed as a register clocked apart for pin timing in the
+sign-off configuration.
+
+12.4 Lane trees
+---------------
+
+Each lane tree starts at its test clock mux beside the rx_clkN pin. Its
+registers and the EB macro's write clock sit within the lane's band, so the
+tree stays short. The lane inputs are source-synchronous, and a longer tree
+would turn directly into hold buffers.
+
+12.5 Shift-mode distribution
+----------------------------
+
+In shift mode every register is clocked by scan_clk, which enters on the
+core_clk pin. The core tree takes it directly, and the lane and axil trees
+take it through the test clock gate and their test clock muxes. The gate is
+placed at the core_clk pin and fed from it, repeaters carry its output to
+each mux, and delay buffers at each mux input bring that tree's mean arrival
+to the core mean. All domains then meet within the skew of their own trees,
+and the chains need lockup latches only where they pass between trees.
 
 13. Test
 ========

@@ -112,40 +112,88 @@ foreach load [$axil_root getITerms] {
 # -----------------------------------------------------------------------------
 
 # In test mode core_clk reaches every lane tree and the axil tree through the
-# test clock gate and the muxes. The gate is fed from the port, and each mux
-# input gets the delay that brings its tree's mean arrival to the core mean.
-set_case_analysis 1 [get_ports test_mode]
-set port_location [clock_iterm_location [lindex $core_registers 0]]
-foreach bpin [[$block findBTerm core_clk] getBPins] {
-    set box [$bpin getBBox]
-    set port_location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+# test clock gate and the muxes. The port sits at the north edge and the lane
+# muxes along the west edge, so a gate at the port leaves the lane trees
+# 50 to 150 ps late. The gate is copied to each mux instead, fed from the core
+# tree net nearby whose arrival, plus the gate, the mux and the tree below
+# it, meets the core mean. Delay buffers at the mux input take up the rest.
+set gate_delay 30.0
+set test_loads {}
 foreach entry $::clock_test_gates {
-    set gate [[lindex $entry 0] getInst]
-    [lindex $entry 0] connect $core_root
-    lassign $port_location x y
-    set core [$block getCoreArea]
-    $gate setLocation $x [expr {min($y, [$core yMax] - [[$gate getMaster] getHeight])}]
-}
-set index 0
-foreach entry $::clock_test_gates {
-    set gate [[lindex $entry 0] getInst]
-    foreach output [$gate getITerms] {
-        if {![$output isOutputSignal]} continue
-        set loads {}
-        foreach load [[$output getNet] getITerms] {
-            if {[$load isInputSignal]} { lappend loads $load }
+    lassign $entry clock_pin
+    set gate [$clock_pin getInst]
+    foreach pin [$gate getITerms] {
+        if {[$pin isInputSignal] && $pin ne $clock_pin && [$pin getNet] ne "NULL"} {
+            set enable_pin [[$pin getMTerm] getName]
+            set enable_net [$pin getNet]
         }
-        foreach load $loads {
-            set mux_output ""
-            foreach pin [[$load getInst] getITerms] {
-                if {[$pin isOutputSignal]} { set mux_output [$pin getNet] }
-            }
-            clock_repeat_to $load [clock_iterm_location $output] 70000 BUFx8_ASAP7_75t_L clkbuf_test_$index
-            clock_delay_to $load [clock_sinks $mux_output] $core_mean $clock_cell clkbuf_test_delay_$index
-            incr index
+        if {[$pin isOutputSignal]} { set gate_output $pin }
+    }
+    set gate_net [$gate_output getNet]
+    set loads {}
+    foreach load [$gate_net getITerms] {
+        if {[$load isInputSignal]} { lappend loads $load }
+    }
+    foreach load $loads {
+        set mux [$load getInst]
+        foreach pin [$mux getITerms] {
+            if {[$pin isOutputSignal]} { set mux_output $pin }
+        }
+        set sinks [clock_sinks [$mux_output getNet]]
+        lassign [clock_spread $sinks] mean
+        set tree [expr {$mean - [clock_arrival $mux_output]}]
+        lappend test_loads [list $load $sinks [expr {$core_mean - $tree - $gate_delay - $gate_delay}] \
+            [[$clock_pin getMTerm] getName] $enable_pin $enable_net [$gate getMaster]]
+    }
+}
+foreach entry $::clock_test_gates {
+    set gate [[lindex $entry 0] getInst]
+    foreach pin [$gate getITerms] {
+        if {[$pin isOutputSignal]} { set gate_net [$pin getNet] }
+    }
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $gate_net
+}
+
+set_case_analysis 1 [get_ports test_mode]
+set tree_nets [clock_tree_nets $core_root]
+set index 0
+foreach entry $test_loads {
+    lassign $entry load sinks tap_target clock_name enable_name enable_net master
+    lassign [clock_iterm_location $load] x y
+    set best ""
+    set best_cost 1e9
+    foreach net $tree_nets {
+        set driver [clock_net_driver $net]
+        if {$driver eq "NULL" || [string match clkbuf_macro_* [[$driver getInst] getName]]} continue
+        set arrival [clock_arrival $driver]
+        if {$arrival eq "" || $arrival > $tap_target} continue
+        lassign [clock_iterm_location $driver] dx dy
+        set cost [expr {($tap_target - $arrival) + 0.5 * (abs($dx - $x) + abs($dy - $y)) / 1000.0}]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
         }
     }
+    if {$best eq ""} { set best $core_root }
+    set gate [odb::dbInst_create $block $master test_clock_gate_$index]
+    $gate setLocation [expr {max([[$block getCoreArea] xMin], $x)}] $y
+    $gate setPlacementStatus PLACED
+    set output [odb::dbNet_create $block test_clock_gate_${index}_net]
+    $output setSigType CLOCK
+    [$gate findITerm $clock_name] connect $best
+    [$gate findITerm $enable_name] connect $enable_net
+    foreach pin [$gate getITerms] {
+        if {[$pin isOutputSignal]} { $pin connect $output }
+    }
+    foreach supply {VDD VSS} {
+        [$gate findITerm $supply] connect [$block findNet $supply]
+    }
+    $load disconnect
+    $load connect $output
+    utl::report "clock: test clock gate $index on [$best getName]"
+    clock_delay_to $load $sinks $core_mean $clock_cell clkbuf_test_delay_$index
+    incr index
 }
 estimate_parasitics -placement
 set test_sinks {}
