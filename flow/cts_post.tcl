@@ -35,6 +35,14 @@ utl::report "clock: [clock_remove_delay_buffers $core_root] tree builder delay b
 utl::report "clock: [clock_split_leaves $core_root $clock_cell clkbuf_split] registers groups split from branches"
 clock_pad_leaves $core_root $clock_cell 12.0 clkbuf_pad
 
+# The lane trees get the same treatment, which also keeps them short for the
+# source-synchronous inputs and for the test clock taps below.
+foreach lane {0 1 2 3} {
+    set lane_root [[$block findBTerm rx_clk$lane] getNet]
+    utl::report "clock: rx_clk$lane, [clock_remove_delay_buffers $lane_root] tree builder delay buffers removed"
+    clock_pad_leaves $lane_root $clock_cell 12.0 clkbuf_pad_rx$lane
+}
+
 set core_registers {}
 foreach iterm [clock_sinks $core_root] {
     if {[$iterm getInst] ne $divider} { lappend core_registers $iterm }
@@ -167,9 +175,12 @@ foreach entry $test_loads {
         set driver [clock_net_driver $net]
         if {$driver eq "NULL" || [string match clkbuf_macro_* [[$driver getInst] getName]]} continue
         set arrival [clock_arrival $driver]
-        if {$arrival eq "" || $arrival > $tap_target} continue
+        if {$arrival eq ""} continue
         lassign [clock_iterm_location $driver] dx dy
-        set cost [expr {($tap_target - $arrival) + 0.5 * (abs($dx - $x) + abs($dy - $y)) / 1000.0}]
+        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]
+        if {$distance > 40.0} continue
+        set late [expr {$arrival - $tap_target}]
+        set cost [expr {$late > 0 ? 2.0 * $late : -$late}]
         if {$cost < $best_cost} {
             set best $net
             set best_cost $cost
