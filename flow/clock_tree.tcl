@@ -369,6 +369,7 @@ proc clock_pad_leaves {root cell tolerance stem} {
         dict for {driver registers} [clock_leaf_groups $root] {
             dict set means $driver [lindex [clock_spread $registers] 0]
         }
+        if {![dict size $means]} break
         if {$target eq ""} {
             set target [expr {[tcl::mathfunc::max {*}[dict values $means]] - $tolerance / 2.0}]
             set pads [clock_pad_branches $root $means $target $cell $stem]

@@ -38,7 +38,10 @@ clock_pad_leaves $core_root $clock_cell 12.0 clkbuf_pad
 # The lane trees get the same treatment, which also keeps them short for the
 # source-synchronous inputs and for the test clock taps below.
 foreach lane {0 1 2 3} {
-    set lane_root [[$block findBTerm rx_clk$lane] getNet]
+    set mux [[lindex [[[$block findBTerm rx_clk$lane] getNet] getITerms] 0] getInst]
+    foreach pin [$mux getITerms] {
+        if {[$pin isOutputSignal]} { set lane_root [$pin getNet] }
+    }
     utl::report "clock: rx_clk$lane, [clock_remove_delay_buffers $lane_root] tree builder delay buffers removed"
     clock_pad_leaves $lane_root $clock_cell 12.0 clkbuf_pad_rx$lane
 }

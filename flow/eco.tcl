@@ -44,18 +44,53 @@ if {!$repair_setup && !$repair_hold} {
 # Repair and incremental routing
 # -----------------------------------------------------------------------------
 
+set block [ord::get_db_block]
+set existing [dict create]
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
+
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
 
+# Sizing keeps each cell's footprint, so that only the new buffers need room.
 if {$repair_setup} {
-    repair_timing -setup -setup_margin 3 -skip_last_gasp
+    repair_timing -setup -setup_margin 3 -skip_last_gasp -match_cell_footprint
 }
 if {$repair_hold} {
-    repair_timing -hold -hold_margin 3 -allow_setup_violations
+    repair_timing -hold -hold_margin 3 -allow_setup_violations -match_cell_footprint
 }
 
+# New cells are legalized around locked neighbours, and only their nets lose
+# their wires, so that the router leaves the rest of the layout alone.
+set added {}
+foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    } else {
+        lappend added $inst
+    }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $existing [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+set touched [dict create]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::report "eco: [llength $added] new cells, [dict size $touched] nets rerouted"
 check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_${mode}_$::env(CORNERS)_drc.rpt -verbose 1
