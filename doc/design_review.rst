@@ -172,3 +172,222 @@ The findings are listed in the following table.
        order is built by comparing the places against fixed positions.
      - Mutation check of ``make function``, whose baseline with no mutant
        runs all twelve bench runs on Yosys's reading of the RTL
+
+2. Review of the clock structure
+================================
+
+The clock structure that followed run 03 is built in the flow alone, with no
+change to the RTL. Before the tree is built, the 18 macro clock pins and the
+test clock gate (the AND2 that passes core_clk to the five AO21 test clock
+muxes while ``test_mode`` is high) are taken off core_clk. After it, the
+axil_clk divider is clocked from the core_clk pin and kept out of the scan
+chains, the tree builder's delay buffers are replaced by ``BUFx4`` padding at
+the early branches and leaves, each macro clock pin is driven through its own
+buffer 30 ps ahead of its registers, the axil tree is delayed to the core
+mean, and the test clock gate is moved to the core_clk pin with repeated and
+delay-matched branches to the test clock muxes.
+
+The structure was reviewed from the scripts, the constraints and the
+sign-off configuration, and by timing the clock tree database of flow
+variant p1, which was built with this flow, in OpenROAD sessions with
+placement parasitics at the slow, typical and fast corners. All figures
+below are therefore estimates before routing, and those through the macros
+rest on their typical views. No fault was found in the logical equivalence
+of the edits, since only non-inverting buffers are added or removed and the
+core tree holds only buffers and clock gates. The generated clock is timed
+correctly through the divider at each corner. The padded clock gates meet
+their enable timing with 160 ps of setup slack at the slow corner and 79 ps
+of hold slack at the fast corner. Setup into and out of the macros keeps at
+least 338 ps of slack with the macro lead, and the tree stage added 5,629
+hold buffers against 10,494 in run 03. The test clock distribution has since
+been changed to one copy of the gate beside each mux, fed from the core
+tree, and that form was not timed in this review.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 37 8
+
+   * - ID
+     - Finding
+     - Severity
+     - Recommended action
+     - Status
+   * - C1
+     - Every early leaf is padded up to the latest leaf, so the core
+       insertion delay cannot fall below that of the stock tree's latest
+       branch. In p1 the latest core register is reached at 387.7 ps at the
+       slow corner, about 366 ps after the arrival at the core_clk pin,
+       against the 350 ps limit. Of 8,660 core registers, 7,177 carry two or
+       three pad buffers.
+     - Serious
+     - Shorten the latest branches first, for example with a root buffer at
+       the pin and stronger upper levels. Take the padding target from the
+       insertion limit rather than from the latest leaf, and stop the tree
+       stage with an error when the latest register is over the limit.
+     - open
+   * - C2
+     - The branches from the single test clock gate can only be delayed,
+       and they arrive late. In p1 four of the five test clock mux trees
+       reach their registers 49 to 152 ps after the core mean in test mode,
+       and the stage's own report gives scan_clk 167 ps of spread against
+       the 80 ps skew limit. The AND2x2 gate drives four branches of 44 to
+       62 um and a delay buffer with 150 ps of slew at the slow corner and
+       98 ps at the typical corner. Before any repair, 69 endpoints miss
+       hold in shift at the slow corner by up to 125 ps. Among them are 28
+       first stages of the Gray read pointer synchronizers and 27 lane input
+       registers, so the hold repair will add delay to the Gray buses and
+       the lane inputs.
+     - Serious
+     - Build each branch for least delay first, with a strong driver at the
+       gate, repeaters sized for the wire and a buffer after each AO21x1
+       mux, and match the branches only once all of them are in place.
+       Where a branch still arrives after the core mean, record the
+       remaining scan_clk skew and its hold buffers as a pending item. The
+       later form with a gate beside each mux should be held to the same
+       figures.
+     - open
+   * - C3
+     - Moving the test clock gate to the north edge stretches the
+       ``test_mode`` net from its pin on the south edge to a box of 30 by
+       208 um with no buffer. Its slew at the gate input is 436 ps at the
+       slow corner against the 320 ps library limit, and 292 ps at the
+       ``test_mode`` inverter. No later step repairs it, because
+       ``test_mode`` is held by case analysis in every stage after
+       resizing. This is the electrical miss of run 03 in a new place.
+     - Serious
+     - Lift the case analysis and repair the ``test_mode`` net after the
+       gate has been moved, as is done before resizing, and restore it
+       afterwards. The same holds for the copies of the gate beside the
+       muxes.
+     - open
+   * - C4
+     - axil_clk is matched to core_clk at the slow corner only. In p1 the
+       axil registers are reached 2.9 ps after the core registers' mean at
+       the slow corner but 25.7 ps before it at the fast corner, because the
+       divider path holds a flop, an inverter, RVT cells and an AO21x1 where
+       the core tree holds LVT buffers. The two trees now share only the
+       core_clk pin, so the timer removes no common path pessimism on paths
+       between them (0.0 ps on the worst axil_clk to core_clk hold path),
+       and these paths meet hold only with hold buffers.
+     - Minor
+     - Balance the axil path at both corners, with cells of the kind used
+       in the core tree, and let the two trees share as much of the top of
+       the core tree as the axil insertion allows. Record the hold buffers
+       spent on paths between the two clocks.
+     - open
+   * - C5
+     - The macro clock lead is not checked once the pins are hung. In p1
+       the leads run from 21 ps late (read clock of the lane 0 store, hung
+       on a tree net 82.5 um away) to 40 ps early, against 30 ps early. The
+       macros are hung after the leaf padding, on upper tree nets that also
+       feed padded branches, and the hookups that follow the padding move
+       the latest core register from 382.3 to 386.7 ps in the stage's own
+       report. With the macro pins counted, core_clk has 74 ps of skew
+       against 80 ps.
+     - Minor
+     - Hang the macros before the leaf padding, limit the distance to the
+       chosen net, and repeat the choice until each lead is within 10 ps of
+       its target, stopping otherwise. Measure the lead apart from the
+       register skew in ``scripts/check_clocks.py``.
+     - open
+   * - C6
+     - The divider, clocked at the pin, samples ``clk_div_align`` about
+       330 ps ahead of the core registers from which its input delay is
+       counted. Setup is met with 102.5 ps at the slow corner in p1, and the
+       margin falls with every picosecond of core insertion. The reason
+       given for the ``[[timing.offset]]`` entry in ``signoff/dpin.toml``,
+       and in section 12.3 of the specification, is the cycle less the tree
+       insertion, which overstates it, since the 0.5 ns input delay has
+       already taken half of the cycle. Hold is met with 170 ps at the fast
+       corner.
+     - Minor
+     - Give the reason as the half cycle left by the input delay less the
+       core insertion, and record the routed setup slack of
+       ``clk_div_align`` in each run record.
+     - open
+   * - C7
+     - The divider flop and the ``clk_div_align`` input buffer are no longer
+       tested by scan, while section 13 of the specification still says
+       that every plain flop becomes a scan flop. The floorplan check
+       exempts any plain flop that reaches a clock buffer wrapper through
+       two buffers or inverters, not only the divider.
+     - Minor
+     - Keep the divider a scan flop, followed in its chain by a lockup latch
+       on its own clock, or state the untested faults in the specification
+       and cover the divider in the bench. Exempt only the flop found behind
+       the generated clock's source, and require exactly one.
+     - open
+   * - C8
+     - Several queries rest on assumptions that nothing verifies. Every
+       non-register cell on the core_clk pin net is taken as the test clock
+       gate, so a buffer placed there by another step would be moved to the
+       pin and used as the gate. The tree builder's buffers are found by
+       their ``delaybuf_`` prefix, ``clock_divider`` assumes that every cell
+       on its way has a pin A, and a macro may be hung on a net behind an
+       inverter.
+     - Minor
+     - Find the gate by its ``test_mode`` input and its test clock mux
+       loads, check the counts (one gate, five muxes, 18 macro clock pins,
+       at least one removed delay buffer), accept only non-inverting nets,
+       and stop with a message when the netlist differs.
+     - open
+   * - C9
+     - The tree stage reports its trees before timing repair and detailed
+       placement, and the padding, the axil delay and the test delay stop
+       after a fixed number of passes without a final check. The stage
+       therefore passed in p1 with four test branches up to 152 ps off
+       their target.
+     - Minor
+     - Measure every tree again after detailed placement and stop the stage
+       when a leaf, a macro lead or a branch mean is outside its tolerance.
+     - open
+   * - C10
+     - ``flow/eco.tcl`` writes ``5_route.odb`` over its own input, so a
+       second ``make eco`` after a failed session repairs a partly repaired
+       database, and the result depends on the history of the build
+       directory. Each session loads one mode and one corner and repairs
+       hold with setup violations allowed, and no later session times the
+       functional setup again. The reason given in ``flow/flow.mk`` for
+       single-corner sessions was not reproduced, since a session with both
+       corners loaded gives the same axil_clk latency at the fast corner
+       (157.8 ps at the launching register of the worst axil_clk to core_clk
+       hold path) as a fast-only session.
+     - Minor
+     - Write each session to its own database, chained from
+       ``5_route.odb``, and end with a check in every mode and corner that
+       fails on a negative slack.
+     - open
+   * - C11
+     - The test clock muxes are static in each mode and cannot glitch in
+       func or shift. With the gate at the north edge, however, a change of
+       ``test_mode`` reaches the gate 58 ps after the inverter at the slow
+       corner, so when it falls both inputs of each AO21x1 are open for a
+       short time and the mux passes the lane clock or the divided clock
+       together with core_clk. The ``align_phase`` bench run switches
+       ``test_mode`` while core_clk runs, and the interface does not forbid
+       it.
+     - Minor
+     - State in the interface that ``test_mode`` changes only while the
+       clocks are stopped or every reset is asserted, and keep the delays
+       of the two ``test_mode`` legs close.
+     - open
+   * - C12
+     - The clock pin slew miss of run 03 is not addressed. The clock pin of
+       ``u_fec.u_solver.g_entry[3].slot_q`` has 62.0 ps of slew at the
+       typical corner in p1 against 60 ps, on a gated leaf net with 10
+       loads that spans 96 um.
+     - Minor
+     - Split that leaf or limit the diameter of gated leaves, and check the
+       clock pin slew at the typical corner in the tree stage.
+     - open
+   * - C13
+     - Section 12.5 of the specification still describes the single gate at
+       the pin with repeaters, which the flow no longer builds, and section
+       13 and the integration notes give 9,226 scan flops, while the flow
+       now stitches 9,225 with the divider left out.
+     - Minor
+     - Bring sections 12 and 13 of the specification and the scan section
+       of the integration notes in line with the flow as built.
+     - open

@@ -877,12 +877,14 @@ scan_clk   core_clk pin, through the test      Every register                   
 The core domain has about 8,700 registers, of which more than half sit behind
 some 100 clock gates. The tree builder puts the gates on a branch of their
 own and matches the two branches with delay buffers near the root, which in
-run 03 left 127.6 ps of skew and 368.1 ps of insertion. Those delay buffers
-are removed after the tree is built. Registers that share a net with deeper
-branches are moved behind a buffer of their own, and every branch and leaf
-whose registers arrive early gets ``BUFx4`` buffers in front of it, shared
-where a whole branch is early, until each leaf's mean arrival lies within
-12 ps of the latest leaf's. The clock wires are estimated on M5
+run 03 left 127.6 ps of skew and 368.1 ps of insertion. After the tree is
+built, those delay buffers and buffers that drive only one further buffer are
+removed, and the buffers of the first three levels below the pin become
+``BUFx16f``, since every sink waits on them. Registers that share a net with
+deeper branches are moved behind a buffer of their own. Every branch and leaf
+whose registers arrive early then gets ``BUFx4`` buffers in front of it,
+shared where a whole branch is early, until each leaf's mean arrival lies
+within 12 ps of the latest leaf's. The clock wires are estimated on M5
 (``set_wire_rc -clock -layer M5``), where the tree is routed.
 
 12.2 Macro clock pins
@@ -904,29 +906,34 @@ placed at the core mean arrival. Delay buffers after the divider's clock
 buffer bring the axil mean to the core mean, so that the paths timed both
 ways between the two domains see no skew beyond the trees' own. The divider
 is kept out of the scan chains, because in shift mode it would be the one
-register clocked ahead of the tree. Its only input is the static-phase
-``clk_div_align``, which it samples with the cycle less the tree insertion to
-spare. It is listed as a register clocked apart for pin timing in the
-sign-off configuration.
+register clocked ahead of the tree. Its only input is ``clk_div_align``,
+which has a 500 ps input budget against the core mean arrival, so the
+divider samples it within the remaining half cycle less the tree insertion.
+It is listed as a register clocked apart for pin timing in the sign-off
+configuration.
 
 12.4 Lane trees
 ---------------
 
-Each lane tree starts at its test clock mux beside the rx_clkN pin. Its
-registers and the EB macro's write clock sit within the lane's band, so the
-tree stays short. The lane inputs are source-synchronous, and a longer tree
-would turn directly into hold buffers.
+Each lane tree starts at its test clock mux beside the rx_clkN pin, which is
+upsized to ``AO21x2``. Its registers and the EB macro's write clock sit
+within the lane's band, and the lane trees get the same removal of delay and
+single-load buffers and the same leaf matching as the core tree, so they stay
+short. The lane inputs are source-synchronous, and a longer tree would turn
+directly into hold buffers.
 
 12.5 Shift-mode distribution
 ----------------------------
 
 In shift mode every register is clocked by scan_clk, which enters on the
 core_clk pin. The core tree takes it directly, and the lane and axil trees
-take it through the test clock gate and their test clock muxes. The gate is
-placed at the core_clk pin and fed from it, repeaters carry its output to
-each mux, and delay buffers at each mux input bring that tree's mean arrival
-to the core mean. All domains then meet within the skew of their own trees,
-and the chains need lockup latches only where they pass between trees.
+take it through a test clock gate and their test clock muxes. The single
+gate of the netlist is replaced by one copy beside each mux. A ``BUFx16f``
+trunk buffer at the core_clk pin feeds the copies through ``BUFx12f``
+repeaters every 60 um, so that the pin net carries one light load more, and
+delay buffers at each mux input bring that tree's mean arrival to the core
+mean. All domains then meet within the skew of their own trees, and the
+chains need lockup latches only where they pass between trees.
 
 13. Test
 ========

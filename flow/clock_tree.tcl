@@ -209,28 +209,48 @@ proc clock_delay_to {iterm sinks target cell stem} {
     return $added
 }
 
-# A macro clock pin on the register tree: a buffer beside the pin, driven
-# from the tree net nearby whose arrival puts the pin closest to its target
-proc clock_hang_macro {iterm root target cell name {delay 25.0}} {
+# The branch net near a pin whose driver arrival is closest to a target,
+# leaving out leaf nets, whose registers a long wire would slow
+proc clock_macro_net {iterm root target weight} {
     lassign [clock_iterm_location $iterm] x y
     set best ""
     set best_cost 1e9
     foreach net [clock_tree_nets $root] {
         set driver [clock_net_driver $net]
         if {$driver eq "NULL" || [string match clkbuf_macro_* [[$driver getInst] getName]]} continue
+        set leaf 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [clock_is_register [[$load getInst] getMaster]]} { set leaf 1 }
+        }
+        if {$leaf} continue
         set arrival [clock_arrival $driver]
         if {$arrival eq ""} continue
         lassign [clock_iterm_location $driver] dx dy
         set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]
-        set cost [expr {abs($arrival + $delay - $target) + 0.5 * $distance}]
+        set cost [expr {abs($arrival - $target) + $weight * $distance}]
         if {$cost < $best_cost} {
             set best $net
             set best_cost $cost
         }
     }
     if {$best eq ""} { error "clock: no tree net for [[$iterm getInst] getName]" }
-    $iterm connect $best
+    return $best
+}
+
+# A macro clock pin on the register tree: a buffer beside the pin, driven
+# from the branch net nearby whose arrival puts the pin closest to its target
+proc clock_hang_macro {iterm root target cell name {delay 25.0}} {
+    $iterm connect [clock_macro_net $iterm $root [expr {$target - $delay}] 0.5]
     clock_insert_buffer $iterm $cell $name
+}
+
+# Mean arrival that leaf matching will give a tree: that of its latest leaf
+proc clock_planned_mean {root} {
+    set means {}
+    dict for {driver registers} [clock_leaf_groups $root] {
+        lappend means [lindex [clock_spread $registers] 0]
+    }
+    expr {[tcl::mathfunc::max {*}$means] - 6.0}
 }
 
 # Repeaters from a driver to one load pin, one every spacing along the way
@@ -466,4 +486,63 @@ proc clock_pad_branch {name given children cell stem} {
         }
     }
     return $added
+}
+
+# The buffers of the first levels below a root, swapped to a stronger cell,
+# since every sink waits on them
+proc clock_upsize_trunk {root depth cell} {
+    set master [[ord::get_db] findMaster $cell]
+    set level [list $root]
+    set count 0
+    for {set index 0} {$index < $depth} {incr index} {
+        set next {}
+        foreach net $level {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+                if {[$inst getMaster] ne $master} {
+                    $inst swapMaster $master
+                    incr count
+                }
+                lappend next [[$inst findITerm Y] getNet]
+            }
+        }
+        set level $next
+    }
+    return $count
+}
+
+# Buffers that drive nothing but one further buffer, left by the tree
+# builder's split of gate and register branches, taken out
+proc clock_remove_chain_buffers {root} {
+    set removed 0
+    foreach net [clock_network_nets $root] {
+        set driver [clock_net_driver $net]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        [lindex $loads 0] disconnect
+        [lindex $loads 0] connect $input
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    return $removed
+}
+
+# A clock mux or gate cell swapped to the next drive strength
+proc clock_upsize_cell {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*)x1(_ASAP7_75t_[A-Z]+)$} $name -> stem flavour]} { return 0 }
+    set twin [[ord::get_db] findMaster ${stem}x2$flavour]
+    if {$twin eq "NULL"} { return 0 }
+    $inst swapMaster $twin
+    return 1
 }

@@ -25,25 +25,85 @@ set divider_clock [$divider findITerm CLK]
 $divider_clock disconnect
 $divider_clock connect $core_root
 
-# Leaf matching
+# Tree cleanup
 # The tree builder matches the register and clock-gate branches with delay
 # buffers near the root, which leaves about 90 ps of spread between leaves.
-# Those buffers are removed, and each early leaf gets buffers in front of it
-# instead, up to the latest leaf's arrival.
-set ::clock_pad_delay 24.0
+# Those buffers and buffers that drive one further buffer only are removed,
+# and the first levels, which every sink waits on, are upsized. The lane
+# trees get the same treatment, which keeps them short for the
+# source-synchronous inputs and the test clock below.
 utl::report "clock: [clock_remove_delay_buffers $core_root] tree builder delay buffers removed"
+utl::report "clock: [clock_remove_chain_buffers $core_root] single-load buffers removed"
+utl::report "clock: [clock_upsize_trunk $core_root 3 BUFx16f_ASAP7_75t_L] trunk buffers upsized"
 utl::report "clock: [clock_split_leaves $core_root $clock_cell clkbuf_split] registers groups split from branches"
-clock_pad_leaves $core_root $clock_cell 12.0 clkbuf_pad
 
-# The lane trees get the same treatment, which also keeps them short for the
-# source-synchronous inputs and for the test clock taps below.
+set lane_roots {}
 foreach lane {0 1 2 3} {
     set mux [[lindex [[[$block findBTerm rx_clk$lane] getNet] getITerms] 0] getInst]
     foreach pin [$mux getITerms] {
         if {[$pin isOutputSignal]} { set lane_root [$pin getNet] }
     }
     utl::report "clock: rx_clk$lane, [clock_remove_delay_buffers $lane_root] tree builder delay buffers removed"
-    clock_pad_leaves $lane_root $clock_cell 12.0 clkbuf_pad_rx$lane
+    utl::report "clock: rx_clk$lane, [clock_remove_chain_buffers $lane_root] single-load buffers removed"
+    clock_upsize_cell $mux
+    lappend lane_roots $lane_root
+}
+
+# -----------------------------------------------------------------------------
+# Leaf matching
+# -----------------------------------------------------------------------------
+
+# Each early branch and leaf gets buffers in front of it, up to the latest
+# leaf's arrival.
+set ::clock_pad_delay 24.0
+clock_pad_leaves $core_root $clock_cell 12.0 clkbuf_pad
+foreach lane {0 1 2 3} root $lane_roots {
+    clock_pad_leaves $root $clock_cell 12.0 clkbuf_pad_rx$lane
+}
+
+# -----------------------------------------------------------------------------
+# Macros on the register tree
+# -----------------------------------------------------------------------------
+
+# Each macro clock pin is clocked a little ahead of the registers of its
+# clock, which covers most of the macros' 50 ps input hold and gives the
+# read paths the same time. The pins hang on branch nets only, since a long
+# wire on a leaf net would slow its registers. The buffer's own delay is
+# taken from a first hookup and the pin is moved once to the branch net that
+# then fits best.
+set macro_lead 30.0
+
+estimate_parasitics -placement
+set planned [dict create]
+foreach root [concat [list $core_root] $lane_roots] {
+    lassign [clock_spread [clock_sinks $root]] mean
+    dict set planned [$root getName] [expr {$mean - $macro_lead}]
+}
+
+set index 0
+set macro_buffers {}
+foreach entry $::clock_macro_pins {
+    lassign $entry iterm root
+    lappend macro_buffers [clock_hang_macro $iterm $root [dict get $planned [$root getName]] \
+        $clock_cell clkbuf_macro_$index]
+    incr index
+}
+estimate_parasitics -placement
+foreach entry $::clock_macro_pins buffer $macro_buffers {
+    lassign $entry iterm root
+    set target [dict get $planned [$root getName]]
+    set input [$buffer findITerm A]
+    set delay [expr {[clock_arrival $iterm] - [clock_arrival [clock_net_driver [$input getNet]]]}]
+    $input disconnect
+    $input connect [clock_macro_net $iterm $root [expr {$target - $delay}] 0.5]
+}
+
+# A pin that still comes early gets delay buffers up to its target.
+set index 0
+foreach entry $::clock_macro_pins {
+    lassign $entry iterm root
+    clock_delay_to $iterm [list $iterm] [dict get $planned [$root getName]] $clock_cell clkbuf_macro_delay_$index
+    incr index
 }
 
 set core_registers {}
@@ -53,51 +113,6 @@ foreach iterm [clock_sinks $core_root] {
 estimate_parasitics -placement
 lassign [clock_spread $core_registers] core_mean
 clock_report core_clk $core_registers
-
-# -----------------------------------------------------------------------------
-# Macros on the register tree
-# -----------------------------------------------------------------------------
-
-# Each macro clock pin is clocked a little ahead of the registers of its
-# clock, which covers most of the macros' 50 ps input hold and gives the
-# read paths the same time. The buffer's own delay is taken from a first
-# hookup and the pin is moved once to the tree net that then fits best.
-set macro_lead 30.0
-
-set index 0
-set macro_buffers {}
-foreach entry $::clock_macro_pins {
-    lassign $entry iterm root
-    lassign [clock_spread [clock_sinks $root]] mean
-    lappend macro_buffers [clock_hang_macro $iterm $root [expr {$mean - $macro_lead}] \
-        $clock_cell clkbuf_macro_$index]
-    incr index
-}
-estimate_parasitics -placement
-foreach entry $::clock_macro_pins buffer $macro_buffers {
-    lassign $entry iterm root
-    lassign [clock_spread [clock_sinks $root]] mean
-    set input [$buffer findITerm A]
-    set delay [expr {[clock_arrival $iterm] - [clock_arrival [clock_net_driver [$input getNet]]]}]
-    $input disconnect
-    set best ""
-    set best_cost 1e9
-    lassign [clock_iterm_location $iterm] x y
-    foreach net [clock_tree_nets $root] {
-        set driver [clock_net_driver $net]
-        if {$driver eq "NULL" || [string match clkbuf_macro_* [[$driver getInst] getName]]} continue
-        set arrival [clock_arrival $driver]
-        if {$arrival eq ""} continue
-        lassign [clock_iterm_location $driver] dx dy
-        set cost [expr {abs($arrival + $delay - $mean + $macro_lead) + 0.2 * (abs($dx - $x) + abs($dy - $y)) / 1000.0}]
-        if {$cost < $best_cost} {
-            set best $net
-            set best_cost $cost
-        }
-    }
-    $input connect $best
-}
-estimate_parasitics -placement
 foreach entry $::clock_macro_pins {
     lassign $entry iterm root
     lassign [clock_spread [clock_sinks $root]] mean
@@ -111,6 +126,9 @@ foreach entry $::clock_macro_pins {
 
 set axil_root [[[clock_source_inst axil_clk] findITerm Y] getNet]
 set axil_sinks [clock_sinks $axil_root]
+foreach load [$axil_root getITerms] {
+    if {[$load isInputSignal]} { clock_upsize_cell [$load getInst] }
+}
 set index 0
 foreach load [$axil_root getITerms] {
     if {![$load isInputSignal]} continue
@@ -123,11 +141,10 @@ foreach load [$axil_root getITerms] {
 # -----------------------------------------------------------------------------
 
 # In test mode core_clk reaches every lane tree and the axil tree through the
-# test clock gate and the muxes. The port sits at the north edge and the lane
-# muxes along the west edge, so a gate at the port leaves the lane trees
-# 50 to 150 ps late. The gate is copied to each mux instead, fed from the core
-# tree net nearby whose arrival, plus the gate, the mux and the tree below
-# it, meets the core mean. Delay buffers at the mux input take up the rest.
+# test clock gate and the muxes. The gate is copied to each mux, and the copies
+# are fed from a trunk buffer at the core_clk pin through repeaters, so that
+# the port net carries one light load more. Delay buffers at each mux input
+# bring its tree's mean arrival to the core mean.
 set gate_delay 30.0
 set test_loads {}
 foreach entry $::clock_test_gates {
@@ -167,30 +184,32 @@ foreach entry $::clock_test_gates {
 }
 
 set_case_analysis 1 [get_ports test_mode]
-set tree_nets [clock_tree_nets $core_root]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set trunk [odb::dbInst_create $block $trunk_master clkbuf_test_trunk]
+foreach bpin [[$block findBTerm core_clk] getBPins] {
+    set box [$bpin getBBox]
+    set core [$block getCoreArea]
+    set trunk_x [expr {min([$core xMax] - [$trunk_master getWidth], ([$box xMin] + [$box xMax]) / 2)}]
+    set trunk_y [expr {min([$core yMax] - [$trunk_master getHeight], ([$box yMin] + [$box yMax]) / 2)}]
+}
+$trunk setLocation $trunk_x $trunk_y
+$trunk setPlacementStatus PLACED
+set trunk_net [odb::dbNet_create $block clkbuf_test_trunk_net]
+$trunk_net setSigType CLOCK
+[$trunk findITerm A] connect $core_root
+[$trunk findITerm Y] connect $trunk_net
+foreach supply {VDD VSS} {
+    [$trunk findITerm $supply] connect [$block findNet $supply]
+}
+
 set index 0
 foreach entry $test_loads {
     lassign $entry load sinks tap_target clock_name enable_name enable_net master
     lassign [clock_iterm_location $load] x y
-    set best ""
-    set best_cost 1e9
-    foreach net $tree_nets {
-        set driver [clock_net_driver $net]
-        if {$driver eq "NULL" || [string match clkbuf_macro_* [[$driver getInst] getName]]} continue
-        set arrival [clock_arrival $driver]
-        if {$arrival eq ""} continue
-        lassign [clock_iterm_location $driver] dx dy
-        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]
-        if {$distance > 40.0} continue
-        set late [expr {$arrival - $tap_target}]
-        set cost [expr {$late > 0 ? 2.0 * $late : -$late}]
-        if {$cost < $best_cost} {
-            set best $net
-            set best_cost $cost
-        }
-    }
-    if {$best eq ""} { set best $core_root }
+    set best $trunk_net
+    set best_location [list $trunk_x $trunk_y]
     set gate [odb::dbInst_create $block $master test_clock_gate_$index]
+    clock_upsize_cell $gate
     $gate setLocation [expr {max([[$block getCoreArea] xMin], $x)}] $y
     $gate setPlacementStatus PLACED
     set output [odb::dbNet_create $block test_clock_gate_${index}_net]
@@ -205,6 +224,9 @@ foreach entry $test_loads {
     }
     $load disconnect
     $load connect $output
+    if {[llength $best_location]} {
+        clock_repeat_to [$gate findITerm $clock_name] $best_location 60000 BUFx12f_ASAP7_75t_L clkbuf_test_route_$index
+    }
     utl::report "clock: test clock gate $index on [$best getName]"
     clock_delay_to $load $sinks $core_mean $clock_cell clkbuf_test_delay_$index
     incr index
@@ -231,6 +253,12 @@ foreach lane {0 1 2 3} {
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
+
+# The copied test clock gates spread test_mode along the west edge. Its
+# nets are repaired with the case analysis lifted, as in the resize stage.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 repair_timing_helper
 

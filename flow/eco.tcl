@@ -2,8 +2,8 @@
 # eco.tcl    Last timing repairs on the routed database of dpin
 # -----------------------------------------------------------------------------
 # ECO_MODE selects the constraints (func repairs setup and hold, shift hold
-# only) and CORNERS the one corner loaded. 5_route.odb is written again only
-# when the session changed it.
+# only) and CORNERS the one corner loaded. The repair swaps cells between
+# threshold flavours of the same footprint, so the routing stays as it is.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set mode $::env(ECO_MODE)
@@ -20,86 +20,83 @@ if {$mode eq "shift"} {
 }
 set_propagated_clock [all_clocks]
 
-# -----------------------------------------------------------------------------
-# Routed slack
-# -----------------------------------------------------------------------------
-
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# -----------------------------------------------------------------------------
+# Flavour swaps
+# -----------------------------------------------------------------------------
+
+# Flavours from fast to slow
+set flavours {SL L R}
 
 proc eco_slack {} {
     list [sta::format_time [sta::worst_slack_cmd max] 4] [sta::format_time [sta::worst_slack_cmd min] 4]
 }
 
+# The same cell one flavour slower (step 1) or faster (step -1), or ""
+proc eco_neighbour {master step} {
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} [$master getName] -> stem flavour]} { return "" }
+    set index [lsearch -exact $::flavours $flavour]
+    if {$index < 0} { return "" }
+    set other [lindex $::flavours [expr {$index + $step}]]
+    if {$other eq ""} { return "" }
+    set twin [[ord::get_db] findMaster $stem$other]
+    if {$twin eq "NULL"} { return "" }
+    return $twin
+}
+
+# Combinational cells of a path's data part, from the endpoint back
+proc eco_path_cells {path_end} {
+    set cells {}
+    set points [lreverse [get_property $path_end points]]
+    foreach point [lrange $points 1 end-1] {
+        set pin [get_property $point pin]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF|DLL|ICG)} [$master getName]]} continue
+        if {$inst ni $cells} { lappend cells $inst }
+    }
+    return $cells
+}
+
+# Each failing path swaps one more cell per pass, the one nearest its
+# endpoint that still has a slower (hold) or faster (setup) flavour.
+proc eco_swap {delay step passes} {
+    set swapped 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set ends [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 5000 -endpoint_path_count 1]
+        if {![llength $ends]} break
+        set changed 0
+        foreach path_end $ends {
+            foreach inst [eco_path_cells $path_end] {
+                set twin [eco_neighbour [$inst getMaster] $step]
+                if {$twin eq ""} continue
+                $inst swapMaster $twin
+                incr changed
+                break
+            }
+        }
+        incr swapped $changed
+        utl::report "eco: pass $pass, [llength $ends] failing $delay paths, $changed cells swapped"
+        if {!$changed} break
+    }
+    return $swapped
+}
+
 lassign [eco_slack] setup hold
 utl::report "eco: $mode $::env(CORNERS) before repair, worst setup $setup, worst hold $hold"
-set repair_setup [expr {$mode eq "func" && $setup < 0}]
-set repair_hold  [expr {$hold < 0}]
-if {!$repair_setup && !$repair_hold} {
-    utl::report "eco: $mode $::env(CORNERS) needs no repair"
-    exit
+
+set swapped 0
+if {$mode eq "func" && $setup < 0} {
+    incr swapped [eco_swap max -1 6]
+}
+if {$hold < 0} {
+    incr swapped [eco_swap min 1 6]
 }
 
-# -----------------------------------------------------------------------------
-# Repair and incremental routing
-# -----------------------------------------------------------------------------
-
-set block [ord::get_db_block]
-set existing [dict create]
-foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
-}
-
-remove_fillers
-global_route -start_incremental
-estimate_parasitics -global_routing
-
-# Sizing keeps each cell's footprint, so that only the new buffers need room.
-if {$repair_setup} {
-    repair_timing -setup -setup_margin 3 -skip_last_gasp -match_cell_footprint
-}
-if {$repair_hold} {
-    repair_timing -hold -hold_margin 3 -allow_setup_violations -match_cell_footprint
-}
-
-# New cells are legalized around locked neighbours, and only their nets lose
-# their wires, so that the router leaves the rest of the layout alone.
-set added {}
-foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    } else {
-        lappend added $inst
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $existing [$inst getName]]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-set touched [dict create]
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-utl::report "eco: [llength $added] new cells, [dict size $touched] nets rerouted"
-check_placement -verbose
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_${mode}_$::env(CORNERS)_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 lassign [eco_slack] setup hold
-utl::report "eco: $mode $::env(CORNERS) after repair, worst setup $setup, worst hold $hold"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+utl::report "eco: $mode $::env(CORNERS) after repair, $swapped swaps, worst setup $setup, worst hold $hold"
+if {$swapped} {
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+}

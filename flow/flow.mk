@@ -45,8 +45,8 @@ route:
 	$(ORFS) route
 
 # The ECO stage repairs the last setup and hold misses on the routed
-# database in one session for each mode and corner, because with both corners
-# loaded the divided clock takes the slow latency at the fast corner too.
+# database by flavour swaps, in one session for each mode and corner, as
+# sign-off times them.
 ECO_DONE  = $(FLOW_RESULTS)/5_eco.done
 ECO_STEPS = func:slow func:fast shift:fast shift:slow
 

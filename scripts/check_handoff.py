@@ -43,6 +43,7 @@ SESSION_MODES = {"slow": "func", "fast": "shift"}
 
 SUPPLIES       = ("VDD", "VSS")
 SUPPLY_LAYER   = "M9"
+MESH_LAYER     = "M8"
 SIGNAL_LAYERS  = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SCAN_CHAINS    = 8
 
@@ -202,12 +203,22 @@ def read_lef(path, ports):
     if shapes.get((SUPPLY_LAYER, "PIN"), db.Region()).is_empty():
         raise CheckError(f"no pin shape on {SUPPLY_LAYER}")
 
+    # The router places and wires its monitor and sensor in the keep-out, on
+    # the signal layers, under the block's M8 and M9 mesh.
     keepout = keepout_box(width, height)
+    keepout_size = f"{keepout[2]:.3f} x {keepout[3]:.3f} um"
     keepout_region = db.Region(db.DBox(*keepout).to_itype(layout.dbu))
+    rest = outline - keepout_region
     for layer in SIGNAL_LAYERS:
         blocked = shapes.get((layer, "OBS"), db.Region())
-        if not (keepout_region - blocked).is_empty():
-            raise CheckError(f"the keep-out {keepout[2]:.3f} x {keepout[3]:.3f} um is open on {layer}")
+        if not (blocked & keepout_region).is_empty():
+            raise CheckError(f"the keep-out {keepout_size} is blocked on {layer}")
+        if not (rest - blocked).is_empty():
+            raise CheckError(f"the outline outside the keep-out is open on {layer}")
+    if not (outline - shapes.get((MESH_LAYER, "OBS"), db.Region())).is_empty():
+        raise CheckError(f"the outline is open on {MESH_LAYER}")
+    if not shapes.get((SUPPLY_LAYER, "OBS"), db.Region()).is_empty():
+        raise CheckError(f"OBS on {SUPPLY_LAYER}, which holds only the VDD and VSS pins")
 
     by_layer = {}
     for name, layers in labels.items():
@@ -218,7 +229,7 @@ def read_lef(path, ports):
     pins = ", ".join(f"{layer} {count}" for layer, count in sorted(by_layer.items()))
     return (f"outline {width:.3f} x {height:.3f} um, {len(labels) - len(SUPPLIES)} pins ({pins}), "
             f"VDD and VSS on {SUPPLY_LAYER}, OBS on {', '.join(sorted(blocked))}, "
-            f"keep-out {keepout[2]:.3f} x {keepout[3]:.3f} um blocked on M1 to M7"), (width, height)
+            f"keep-out {keepout_size} open on M1 to M7"), (width, height)
 
 
 # -----------------------------------------------------------------------------

@@ -50,7 +50,8 @@ handoff-views:
 	HANDOFF_RCX_RULES=$(call flow_setting,RCX_RULES) \
 	    $(HANDOFF_OPENROAD) scripts/handoff/layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
-	$(PYTHON) scripts/handoff/abstract_lef.py $(HANDOFF_WORK)/dpin_abstract.lef $(HANDOFF)/dpin.lef
+	$(PYTHON) scripts/handoff/abstract_lef.py --keepout $$(cat $(HANDOFF_WORK)/keepout.txt) \
+	    $(HANDOFF_WORK)/dpin_abstract.lef $(HANDOFF)/dpin.lef
 
 # Scan chains
 	$(PYTHON) scripts/handoff/scan_chains.py --netlist $(HANDOFF)/dpin.v \

@@ -29,7 +29,7 @@ sdc  = ["constraints/shift.sdc"]
 # ---------------------------------------------------------------------------
 [[timing.offset]]
 name   = ["u_clock_reset.divider_q*"]
-reason = "the axil_clk divider flop is clocked from the core_clk port ahead of the tree, so that the axil tree starts where the core tree does; it samples the static-phase clk_div_align with the whole cycle less the tree insertion to spare"
+reason = "the axil_clk divider flop is clocked from the core_clk port ahead of the tree, so that the axil tree starts where the core tree does; it samples clk_div_align within the half cycle that the 500 ps input budget leaves, less the tree insertion"
 
 # ---------------------------------------------------------------------------
 # Macros

@@ -121,8 +121,21 @@ def truncate(path):
     path.write_text(text[:len(text) // 2])
 
 
-def open_keepout(path):
-    edit(path, "    LAYER M3 ;\n     RECT  0 0 20 32 ;", "    LAYER M3 ;\n     RECT  0 16 20 32 ;")
+def block_keepout(path):
+    edit(path, "    LAYER M5 ;\n     RECT  0 9.72 20 32 ;\n     RECT  5.022 0 20 9.72 ;",
+         "    LAYER M5 ;\n     RECT  0 0 20 32 ;")
+
+
+def open_outside(path):
+    edit(path, "    LAYER M3 ;\n     RECT  0 9.72 20 32 ;", "    LAYER M3 ;\n     RECT  0 16 20 32 ;")
+
+
+def open_mesh(path):
+    edit(path, "    LAYER M8 ;\n     RECT  0 0 20 32 ;", "    LAYER M8 ;\n     RECT  0 9.72 20 32 ;")
+
+
+def block_supply(path):
+    edit(path, "     RECT  0 0 20 32 ;\n  END", "     RECT  0 0 20 32 ;\n    LAYER M9 ;\n     RECT  0 0 20 32 ;\n  END")
 
 
 def rename_port(path):
@@ -187,7 +200,10 @@ BAD_VIEWS = [
     ("gds",       remove,          "missing"),
     ("lef",       empty,           "empty"),
     ("gds",       garbage,         "KLayout cannot read it"),
-    ("lef",       open_keepout,    "open on M3"),
+    ("lef",       block_keepout,   "the keep-out 5.022 x 9.720 um is blocked on M5"),
+    ("lef",       open_outside,    "the outline outside the keep-out is open on M3"),
+    ("lef",       open_mesh,       "the outline is open on M8"),
+    ("lef",       block_supply,    "OBS on M9"),
     ("netlist",   rename_port,     "ports missing (ts_valid)"),
     ("netlist",   unknown_cell,    "Yosys cannot read it"),
     ("lib_fast",  truncate,        "OpenSTA cannot read it"),
@@ -246,6 +262,21 @@ def test_abstract_without_supply_blockage_fails():
     with pytest.raises(ValueError, match="no layer M9"):
         abstract_lef.open_layers(text, ["M9"])
     assert "LAYER M8" not in abstract_lef.open_layers(text, ["M8"]).split("  OBS")[1]
+
+
+def test_abstract_keepout_opened(tmp_path):
+    # An abstract blocked on M1 to M9 over the whole outline, as OpenROAD
+    # writes it, becomes the good case's.
+    good = open(os.path.join(CASE, "dpin.lef")).read()
+    head = good.split("  OBS\n")[0]
+    whole = "".join(f"    LAYER M{index} ;\n     RECT  0 0 20 32 ;\n" for index in range(1, 10))
+    source = tmp_path / "dpin_abstract.lef"
+    source.write_text(head + "  OBS\n" + whole + "  END\nEND dpin\nEND LIBRARY\n")
+    keepout = [str(value) for value in check_handoff.keepout_box(20, 32)]
+    assert abstract_lef.main(["--keepout", *keepout, str(source), str(tmp_path / "dpin.lef")]) == 0
+    assert (tmp_path / "dpin.lef").read_text() == good
+    with pytest.raises(ValueError, match="not a box inside the outline"):
+        abstract_lef.cut_keepout(good, (0, 0, 25, 9.72), abstract_lef.SIGNAL_LAYERS)
 
 
 def test_model_without_supply_pins_fails():

@@ -46,8 +46,10 @@ from scan_in to scan_out, in the format that scripts/sim_scan.sh reads.
 The kit has one RC set, so the slow and fast SPEF come from one extraction
 with the platform's OpenRCX rules and differ only in their date.
 
-The abstract blocks M1 to M8 over the whole outline, which covers the
-south-west keep-out, and leaves M9 open apart from the VDD and VSS straps.
+The abstract blocks M1 to M7 over the outline less the south-west keep-out,
+which is left open for the router's process monitor and thermal sensor, and
+M8 over the whole outline, since the block's M8 and M9 mesh passes over the
+keep-out. M9 is open apart from the VDD and VSS straps.
 
 Each timing model was written in a session with only its own corner's
 libraries loaded. The func constraints were read without set_driving_cell,

@@ -264,19 +264,26 @@ MACRO dpin
   END VSS
   OBS
     LAYER M1 ;
-     RECT  0 0 20 32 ;
+     RECT  0 9.72 20 32 ;
+     RECT  5.022 0 20 9.72 ;
     LAYER M2 ;
-     RECT  0 0 20 32 ;
+     RECT  0 9.72 20 32 ;
+     RECT  5.022 0 20 9.72 ;
     LAYER M3 ;
-     RECT  0 0 20 32 ;
+     RECT  0 9.72 20 32 ;
+     RECT  5.022 0 20 9.72 ;
     LAYER M4 ;
-     RECT  0 0 20 32 ;
+     RECT  0 9.72 20 32 ;
+     RECT  5.022 0 20 9.72 ;
     LAYER M5 ;
-     RECT  0 0 20 32 ;
+     RECT  0 9.72 20 32 ;
+     RECT  5.022 0 20 9.72 ;
     LAYER M6 ;
-     RECT  0 0 20 32 ;
+     RECT  0 9.72 20 32 ;
+     RECT  5.022 0 20 9.72 ;
     LAYER M7 ;
-     RECT  0 0 20 32 ;
+     RECT  0 9.72 20 32 ;
+     RECT  5.022 0 20 9.72 ;
     LAYER M8 ;
      RECT  0 0 20 32 ;
   END
