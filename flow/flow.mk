@@ -44,13 +44,22 @@ cts:
 route:
 	$(ORFS) route
 
+# Shift-mode hold is repaired after the trees with the shift SDC, in a
+# session of its own, and written into the tree stage's database.
+SHIFT_HOLD_DONE = $(FLOW_RESULTS)/4_shift_hold.done
+
+$(SHIFT_HOLD_DONE):
+	$(ORFS) cts
+	$(ORFS) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	touch $@
+
 # The ECO stage repairs the last setup and hold misses on the routed
 # database by flavour swaps, in one session for each mode and corner, as
 # sign-off times them.
 ECO_DONE  = $(FLOW_RESULTS)/5_eco.done
 ECO_STEPS = func:slow func:fast shift:fast shift:slow
 
-$(ECO_DONE):
+$(ECO_DONE): $(SHIFT_HOLD_DONE)
 	$(ORFS) route
 	for step in $(ECO_STEPS); do \
 	    mode=$${step%:*}; corner=$${step#*:}; \
