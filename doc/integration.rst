@@ -101,7 +101,7 @@ shift mode ``test_mode`` and ``scan_en`` are 1, scan_clk enters on the
 are forced on. In the functional mode ``test_mode`` and ``scan_en`` must be
 held at 0, and ``scan_out`` is then low, since each chain drives it through
 an AND with ``scan_en``. The first placement run of the flow has eight chains
-of 1,153 or 1,154 flops (9,226 in all), with DLLx1 lockup latches where a
+of 1,153 or 1,154 flops (9,225 in all, the axil_clk divider left out), with DLLx1 lockup latches where a
 chain passes from one clock tree to another. The chains are described in
 section 13 of ``doc/spec.rst``.
 

@@ -89,7 +89,11 @@ scan_out       out  8      scan_clk   Scan chain outputs, one per chain
 =============  ===  =====  =========  =============================================
 
 Each ``scan_out`` bit is driven through an AND with ``scan_en``, so it is low
-in the functional mode.
+in the functional mode. ``test_mode`` selects the clock at the test clock muxes,
+whose two inputs can both pass for a moment while it changes, so it may
+change only while the clocks on both inputs are low or stopped (as in the
+bench's align_phase run, which switches it where core_clk and the divided
+clock are both low, with the lanes paused).
 
 1.5 Port timing
 ---------------

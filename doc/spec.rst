@@ -939,8 +939,12 @@ chains need lockup latches only where they pass between trees.
 ========
 
 Scan is inserted by the flow (``flow/scan.tcl``). At floorplan every plain
-flop is replaced by the SDFH scan flop of the same drive, with its SE input
-on ``scan_en``. After global placement the flops are stitched by
+flop but the axil_clk divider is replaced by the SDFH scan flop of the same
+drive, with its SE input on ``scan_en``. The divider is clocked ahead of the
+core tree (section 12.3), so it stays a plain flop outside the chains, and
+its stuck-at faults and those of the ``clk_div_align`` input buffer are not
+covered by scan. The bench covers the divider through the align_phase and
+resets runs. After global placement the flops are stitched by
 location into eight chains from ``scan_in[n]`` to ``scan_out[n]``. The flops
 of the four lane domains lie together in the middle of the first chain, so
 every chain starts and ends on a flop of the core or axil tree, and no chain
@@ -954,8 +958,8 @@ flop of a chain has no reset and would leave the port unknown. The ICGx1
 clock gates take their SE input from ``scan_en``, so shift mode forces them
 on. A scan shift simulation at 100 MHz flushes every chain.
 
-The first placement run of the flow has 9,226 scan flops in eight chains of
-1,153 or 1,154 flops.
+The flow stitches 9,225 scan flops into eight chains of 1,153 or 1,154
+flops (placement of commit 3743e55 and later).
 
 14. Verification
 ================

@@ -535,7 +535,7 @@ def check_scan(report, block, chains_path):
     plain_flops = [inst for inst in block.getInsts() if re.match(r"^DFF", inst.getMaster().getName())]
     dividers = [inst for inst in plain_flops if drives_clock_buffer(inst)]
     plain_flops = [inst for inst in plain_flops if inst not in dividers]
-    report.result("scan/flops", bool(flops) and not plain_flops,
+    report.result("scan/flops", bool(flops) and not plain_flops and len(dividers) <= 1,
                   f"{len(flops)} scan flops, {len(plain_flops)} flops without scan, "
                   f"{len(dividers)} clock divider flops kept out of the chains")
 
