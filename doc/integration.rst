@@ -71,6 +71,36 @@ Top      M9     Supply straps of the M8 and M9 mesh
 The lane pin order within a group is in ``doc/interface.rst``. Signals use
 M1 to M7, and M8 and M9 carry power.
 
+The die is 131.328 x 209.520 um, 776 rows of 0.270 um, so every orientation
+keeps the rails on the router's row pattern. The allowed orientations and
+what each does to the pin edges and the keep-out are given in the following
+table. The west edge must face the block's receive PHY, so R0 and MX are the
+orientations for a PHY on the west, and MY and R180 for a PHY on the east.
+
+===========  ============================  ======================  ==========================
+Orientation  Lane pins and PHY             AXI, ``core_clk`` pins  Keep-out corner
+===========  ============================  ======================  ==========================
+R0           West, lane 0 northmost        North                   South-west
+MX           West, lane 0 southmost        South                   North-west
+MY           East, lane 0 northmost        North                   South-east
+R180         East, lane 0 southmost        South                   North-east
+===========  ============================  ======================  ==========================
+
+The ``ts_`` pins and the FIFO banks always take the edge opposite the lane
+pins, and the test pins the edge opposite the AXI pins. The router's process
+monitor and thermal sensor go in the keep-out of each instance, which the
+LEF abstract leaves open on M1 to M7. The block's M8 and M9 mesh passes over
+it, so the router's cells there take their supply from the block's straps
+or from their own grid below M8.
+
+4.1 Supply connection
+---------------------
+
+VDD and VSS are M9 straps 1.6 um wide, a VDD and a VSS strap 1.6 um apart
+in every 10.8 um, running over the whole block. They are the block's only
+supply pins, and the router connects to them along their length. The
+block's static drop was analysed with the supply fed at these straps.
+
 5. Hand-off views
 =================
 

@@ -546,3 +546,76 @@ proc clock_upsize_cell {inst} {
     $inst swapMaster $twin
     return 1
 }
+
+# The first clock gate or the root above a cell, which names its branch
+proc clock_branch_head {inst} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {[clock_is_gate [$inst getMaster]]} { return [$inst getName] }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return root }
+        set driver [clock_net_driver [$input getNet]]
+        if {$driver eq "NULL"} { return root }
+        set inst [$driver getInst]
+    }
+    return root
+}
+
+# Registers placed far from their leaf driver move to the nearest leaf of
+# the same gated branch, since a long leaf wire breaks the clock-pin slew.
+proc clock_recluster {root limit cell} {
+    set ::clock_far_count 0
+    set leaves [dict create]
+    set groups [clock_leaf_groups $root]
+    dict for {driver registers} $groups {
+        dict lappend leaves [clock_branch_head [$driver getInst]] $driver
+    }
+    set moved 0
+    dict for {driver registers} $groups {
+        set head [clock_branch_head [$driver getInst]]
+        lassign [clock_iterm_location $driver] dx dy
+        foreach iterm $registers {
+            lassign [clock_iterm_location $iterm] x y
+            set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]
+            if {$distance <= $limit} continue
+            set best ""
+            set best_distance [expr {$distance / 2.0}]
+            foreach other [dict get $leaves $head] {
+                if {$other eq $driver} continue
+                lassign [clock_iterm_location $other] ox oy
+                set other_distance [expr {(abs($ox - $x) + abs($oy - $y)) / 1000.0}]
+                if {$other_distance < $best_distance} {
+                    set best $other
+                    set best_distance $other_distance
+                }
+            }
+            if {$best ne ""} {
+                $iterm disconnect
+                $iterm connect [$best getNet]
+                incr moved
+                continue
+            }
+
+            # No leaf of the branch is near, so the register gets a buffer of
+            # its own from the nearest net of the branch.
+            set best ""
+            set best_distance $distance
+            foreach net [clock_network_nets $root] {
+                set other [clock_net_driver $net]
+                if {$other eq "NULL" || $other eq $driver} continue
+                if {[clock_branch_head [$other getInst]] ne $head} continue
+                lassign [clock_iterm_location $other] ox oy
+                set other_distance [expr {(abs($ox - $x) + abs($oy - $y)) / 1000.0}]
+                if {$other_distance < $best_distance} {
+                    set best $net
+                    set best_distance $other_distance
+                }
+            }
+            if {$best eq ""} continue
+            $iterm disconnect
+            $iterm connect $best
+            clock_insert_buffer $iterm $cell clkbuf_far_[incr ::clock_far_count]
+            incr moved
+        }
+    }
+    return $moved
+}

@@ -72,6 +72,10 @@ export MAX_ROUTING_LAYER   = M7
 # -----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
+
+# Design repair aims at 80% of the slew limits, since a 115-load select net
+# came out 3% over its 320 ps limit after routing in run 05.
+export SLEW_MARGIN           = 20
 export POST_GLOBAL_PLACE_TCL = $(DPIN_FLOW)/place_post.tcl
 export PRE_RESIZE_TCL        = $(DPIN_FLOW)/resize_pre.tcl
 export POST_RESIZE_TCL       = $(DPIN_FLOW)/resize_post.tcl

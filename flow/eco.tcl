@@ -1,9 +1,12 @@
 # -----------------------------------------------------------------------------
-# eco.tcl    Last timing repairs on the routed database of dpin
+# eco.tcl    Routed slack of dpin by mode and corner
 # -----------------------------------------------------------------------------
-# ECO_MODE selects the constraints (func repairs setup and hold, shift hold
-# only) and CORNERS the one corner loaded. The repair swaps cells between
-# threshold flavours of the same footprint, so the routing stays as it is.
+# ECO_MODE selects the constraints and CORNERS the one corner loaded. The
+# stage swaps cells between threshold flavours of one footprint on the
+# failing paths only when ECO_SWAP is 1. In run 05 the swaps left 13,825
+# M2 minimum-area and 17,816 V1 enclosure violations behind, because the
+# flavours' pin shapes differ, so by default the stage reports and writes
+# nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set mode $::env(ECO_MODE)
@@ -88,6 +91,10 @@ lassign [eco_slack] setup hold
 utl::report "eco: $mode $::env(CORNERS) before repair, worst setup $setup, worst hold $hold"
 
 set swapped 0
+if {![info exists ::env(ECO_SWAP)] || $::env(ECO_SWAP) ne "1"} {
+    utl::report "eco: $mode $::env(CORNERS) reported only"
+    exit
+}
 if {$mode eq "func" && $setup < 0} {
     incr swapped [eco_swap max -1 6]
 }

@@ -19,7 +19,9 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
 utl::report "shift hold: worst hold [sta::format_time [sta::worst_slack_cmd min] 4] before repair"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# The margin is wider than the flow's 10 ps, since routing took 15 ps from
+# the shift hold of the reset inputs in run 05.
+repair_timing -hold -hold_margin 25
 utl::report "shift hold: worst hold [sta::format_time [sta::worst_slack_cmd min] 4] after repair"
 
 detailed_placement
