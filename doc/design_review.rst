@@ -226,7 +226,7 @@ The findings are listed in the following table.
        the pin and stronger upper levels. Take the padding target from the
        insertion limit rather than from the latest leaf, and stop the tree
        stage with an error when the latest register is over the limit.
-     - open
+     - fixed, 341.1 ps in run 05
    * - C2
      - The branches from the single test clock gate can only be delayed,
        and they arrive late. In p1 four of the five test clock mux trees
@@ -247,7 +247,7 @@ The findings are listed in the following table.
        remaining scan_clk skew and its hold buffers as a pending item. The
        later form with a gate beside each mux should be held to the same
        figures.
-     - open
+     - fixed, 63.7 ps in run 05
    * - C3
      - Moving the test clock gate to the north edge stretches the
        ``test_mode`` net from its pin on the south edge to a box of 30 by
@@ -261,7 +261,7 @@ The findings are listed in the following table.
        gate has been moved, as is done before resizing, and restore it
        afterwards. The same holds for the copies of the gate beside the
        muxes.
-     - open
+     - fixed, repaired in the tree stage
    * - C4
      - axil_clk is matched to core_clk at the slow corner only. In p1 the
        axil registers are reached 2.9 ps after the core registers' mean at
@@ -276,7 +276,7 @@ The findings are listed in the following table.
        in the core tree, and let the two trees share as much of the top of
        the core tree as the axil insertion allows. Record the hold buffers
        spent on paths between the two clocks.
-     - open
+     - open, hold met in run 05
    * - C5
      - The macro clock lead is not checked once the pins are hung. In p1
        the leads run from 21 ps late (read clock of the lane 0 store, hung
@@ -291,7 +291,7 @@ The findings are listed in the following table.
        chosen net, and repeat the choice until each lead is within 10 ps of
        its target, stopping otherwise. Measure the lead apart from the
        register skew in ``scripts/check_clocks.py``.
-     - open
+     - fixed, delay buffers up to the lead
    * - C6
      - The divider, clocked at the pin, samples ``clk_div_align`` about
        330 ps ahead of the core registers from which its input delay is
@@ -306,7 +306,7 @@ The findings are listed in the following table.
      - Give the reason as the half cycle left by the input delay less the
        core insertion, and record the routed setup slack of
        ``clk_div_align`` in each run record.
-     - open
+     - fixed
    * - C7
      - The divider flop and the ``clk_div_align`` input buffer are no longer
        tested by scan, while section 13 of the specification still says
@@ -318,7 +318,7 @@ The findings are listed in the following table.
        on its own clock, or state the untested faults in the specification
        and cover the divider in the bench. Exempt only the flop found behind
        the generated clock's source, and require exactly one.
-     - open
+     - fixed in the documents and the check
    * - C8
      - Several queries rest on assumptions that nothing verifies. Every
        non-register cell on the core_clk pin net is taken as the test clock
@@ -358,7 +358,7 @@ The findings are listed in the following table.
      - Write each session to its own database, chained from
        ``5_route.odb``, and end with a check in every mode and corner that
        fails on a negative slack.
-     - open
+     - partly, ECO reports only
    * - C11
      - The test clock muxes are static in each mode and cannot glitch in
        func or shift. With the gate at the north edge, however, a change of
@@ -372,7 +372,7 @@ The findings are listed in the following table.
      - State in the interface that ``test_mode`` changes only while the
        clocks are stopped or every reset is asserted, and keep the delays
        of the two ``test_mode`` legs close.
-     - open
+     - fixed in doc/interface.rst
    * - C12
      - The clock pin slew miss of run 03 is not addressed. The clock pin of
        ``u_fec.u_solver.g_entry[3].slot_q`` has 62.0 ps of slew at the
@@ -381,7 +381,7 @@ The findings are listed in the following table.
      - Minor
      - Split that leaf or limit the diameter of gated leaves, and check the
        clock pin slew at the typical corner in the tree stage.
-     - open
+     - fixed in 0c89978, run 06
    * - C13
      - Section 12.5 of the specification still describes the single gate at
        the pin with repeaters, which the flow no longer builds, and section
@@ -390,4 +390,17 @@ The findings are listed in the following table.
      - Minor
      - Bring sections 12 and 13 of the specification and the scan section
        of the integration notes in line with the flow as built.
-     - open
+     - fixed
+
+The answers are in the flow of commits 564522f and 0c89978. The core tree
+lost the tree builder's delay and single-load buffers and took ``BUFx16f``
+at its first three levels (C1). The test clock gate is copied beside each
+mux and fed from a trunk buffer at the pin through repeaters, and the lane
+trees below the muxes were shortened (C2, section 12.5 of the
+specification). ``test_mode`` is repaired with its case analysis lifted after
+the gates are copied (C3). Macro pins hang on branch nets only and get delay
+buffers up to their lead (C5). Registers over 40 um from their leaf driver
+move to a nearer leaf of their gated branch or get a buffer of their own
+(C12). The ECO stage reports the routed slack by mode and corner and swaps
+flavours only when asked, since the swaps broke the routing in run 05
+(C10). C4, C8 and C9 stay open.

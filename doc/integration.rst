@@ -34,6 +34,28 @@ Both instances can take ``clk_div_align`` from one flop. The lane clocks are
 asynchronous to the core clock and to each other, and the block's own
 synchronizers take every crossing.
 
+2.1 Insertion delays as built
+-----------------------------
+
+The mean clock arrival at the registers, from each clock pin, is given in
+the following table for the router's balancing (sign-off figures of run 05,
+commit 564522f). The port budgets of ``doc/interface.rst`` count from these
+mean arrivals.
+
+=============  ==========  ==========  ==========
+Clock          SS (ps)     TT (ps)     FF (ps)
+=============  ==========  ==========  ==========
+core_clk       293.8       222.5       182.2
+axil_clk       308.4       215.1       161.5
+rx_clk0        157.2       112.0       86.3
+rx_clk1        161.5       114.9       88.5
+rx_clk2        157.9       112.1       86.2
+rx_clk3        147.8       105.0       80.8
+scan_clk       293.9       222.0       181.4
+=============  ==========  ==========  ==========
+
+axil_clk counts from the core_clk pin, since its divider is clocked there.
+
 3. Reset sequencing
 ===================
 
@@ -144,3 +166,8 @@ supply pins with 3 mW for each 64x64 or 128x64 macro and 5 mW for each
 adds to it, so the chip's IR limit must be shared between the top level and
 the block, with the block's 2% counted against it. The two instances draw
 their power independently.
+
+In the bench's workload run (four lanes at UHBR20, 7.92 us), one instance
+draws 96.4 mW at the typical corner, of which 79.8 mW is in the macros at
+their typical-view figures and 6.8 mW in the clock network (sign-off power
+of run 05). The static drop with that power is 1.91% per rail.

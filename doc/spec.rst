@@ -935,6 +935,26 @@ delay buffers at each mux input bring that tree's mean arrival to the core
 mean. All domains then meet within the skew of their own trees, and the
 chains need lockup latches only where they pass between trees.
 
+12.6 Trees as built
+-------------------
+
+The routed trees of run 05 (commit 564522f) are given in the following
+table, from ``scripts/check_clocks.py`` at the slow corner. Skew is the
+spread of the late arrival over a domain's register and macro clock pins,
+and insertion runs from the clock's pin to its latest sink.
+
+=========  =========  ==============  ===========
+Clock      Skew (ps)  Insertion (ps)  Target
+=========  =========  ==============  ===========
+core_clk   59.1       341.1           80 / 350
+axil_clk   7.4        337.0           80 / 420
+rx_clk0-3  22.2-26.6  169.5-180.3     80 / 350
+scan_clk   63.7       344.1           80 / none
+=========  =========  ==============  ===========
+
+The tree and shift hold stages added 5,474 hold buffers, against 10,494 in
+run 03, of which 911 sit in front of SRAM inputs.
+
 13. Test
 ========
 

@@ -562,8 +562,7 @@ proc clock_branch_head {inst} {
 
 # Registers placed far from their leaf driver move to the nearest leaf of
 # the same gated branch, since a long leaf wire breaks the clock-pin slew.
-proc clock_recluster {root limit cell} {
-    set ::clock_far_count 0
+proc clock_recluster {root limit} {
     set leaves [dict create]
     set groups [clock_leaf_groups $root]
     dict for {driver registers} $groups {
@@ -588,32 +587,9 @@ proc clock_recluster {root limit cell} {
                     set best_distance $other_distance
                 }
             }
-            if {$best ne ""} {
-                $iterm disconnect
-                $iterm connect [$best getNet]
-                incr moved
-                continue
-            }
-
-            # No leaf of the branch is near, so the register gets a buffer of
-            # its own from the nearest net of the branch.
-            set best ""
-            set best_distance $distance
-            foreach net [clock_network_nets $root] {
-                set other [clock_net_driver $net]
-                if {$other eq "NULL" || $other eq $driver} continue
-                if {[clock_branch_head [$other getInst]] ne $head} continue
-                lassign [clock_iterm_location $other] ox oy
-                set other_distance [expr {(abs($ox - $x) + abs($oy - $y)) / 1000.0}]
-                if {$other_distance < $best_distance} {
-                    set best $net
-                    set best_distance $other_distance
-                }
-            }
             if {$best eq ""} continue
             $iterm disconnect
-            $iterm connect $best
-            clock_insert_buffer $iterm $cell clkbuf_far_[incr ::clock_far_count]
+            $iterm connect [$best getNet]
             incr moved
         }
     }

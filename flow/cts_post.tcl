@@ -35,7 +35,7 @@ $divider_clock connect $core_root
 utl::report "clock: [clock_remove_delay_buffers $core_root] tree builder delay buffers removed"
 utl::report "clock: [clock_remove_chain_buffers $core_root] single-load buffers removed"
 utl::report "clock: [clock_upsize_trunk $core_root 3 BUFx16f_ASAP7_75t_L] trunk buffers upsized"
-utl::report "clock: [clock_recluster $core_root 40.0 $clock_cell] registers moved to a nearer leaf"
+utl::report "clock: [clock_recluster $core_root 40.0] registers moved to a nearer leaf"
 utl::report "clock: [clock_split_leaves $core_root $clock_cell clkbuf_split] registers groups split from branches"
 
 set lane_roots {}

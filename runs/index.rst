@@ -59,6 +59,25 @@ from the stage named. Area is standard-cell area without tap and fill cells.
      - 0
      - 9,052 (sign-off)
 
+   * - 04
+     - 3743e55 to feb6c90
+     - clock tree trials (c, e, p variants), stopped
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - not measured
+   * - 05
+     - 564522f
+     - GDS from a clean checkout, full sign-off
+     - +15.7 (sign-off)
+     - 0 (sign-off)
+     - +4.1 func, -4.9 shift (sign-off)
+     - 0
+     - 0 in the router, 18,845 after the ECO swaps (sign-off)
+     - 8,770 (sign-off)
+
 2. Records
 ==========
 
@@ -68,3 +87,5 @@ Each run that decided something has a short record.
 * ``01_first_pass.rst``: first placement and clock tree
 * ``02_scan_enable_timed.rst``: the scan enable timed at the core clock
 * ``03_first_gds.rst``: first GDS and full sign-off, with ``03_gray_buses.txt``
+* ``04_clock_structure.rst``: tree trials, test clock distribution, ECO trials
+* ``05_clean_run.rst``: designed trees from a clean checkout, with ``05_worst_paths.txt``

@@ -21,32 +21,36 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 ## Status
 
 The design is **not signed off**. Every miss stands in `signoff/pending` with
-its figure. The figures below come from commit a3cd817, flow variant
-`v2` (run 03 in `runs/`), unless the table names another run. Paths that
-touch the SRAM macros rest on their typical-only views and are estimates.
+its figure and cause. The figures below come from run 05 (commit 564522f,
+`make signoff` on a clean checkout with an empty build folder), recorded in
+`runs/05_clean_run.rst`. Paths that touch the SRAM macros rest on their
+typical-only views and are estimates.
 
 The table gives each target of the requirements against the measured
 figure.
 
-| Target | Limit | Measured | Source | Met |
+| Target | Limit | Measured (run 05) | Source | Met |
 | --- | --- | --- | --- | --- |
-| Setup, SS 0.63 V 100 C, 5% OCV, func | >= 0 ps | -7.7 ps (2 endpoints) | signoff slack, run 03 | no |
-| Hold, SS and FF, func | >= 0 ps | -2.2 ps at FF (1 endpoint) | signoff slack, run 03 | no |
-| Setup, shift | >= 0 ps | met | signoff slack, run 03 | yes |
-| Hold, shift | >= 0 ps | -580 ps at SS (333 endpoints) | signoff slack, run 03 | no |
-| Clock skew per domain, func | <= 80 ps | core 127.6, rx 80.4 to 87.1, axil 9.9 ps (SS) | scripts/check_clocks.py, run 03 | no |
-| Clock skew, shift | <= 80 ps | 716.4 ps (SS) | scripts/check_clocks.py, run 03 | no |
-| Insertion, core_clk and rx_clkN | <= 350 ps | 368.1 and 228 to 237 ps (SS) | scripts/check_clocks.py, run 03 | no |
-| Insertion, axil_clk | <= 420 ps | 611.0 ps (SS) | scripts/check_clocks.py, run 03 | no |
-| Gray bus bit-to-bit skew | <= 200 ps | 18.9 ps worst | scripts/check_gray.py, run 03 | yes |
-| Gray bus delay | <= 800 ps | 117.5 ps worst | scripts/check_gray.py, run 03 | yes |
-| SLVT share of cells | <= 35% | 2.6% | scripts/check_cells.py, run 03 | yes |
+| Setup, func, SS / TT / FF | >= 0 ps | +15.7 / +179.6 / +246.9 ps | signoff slack | yes |
+| Hold, func, SS / TT / FF | >= 0 ps | +21.5 / +14.2 / +4.1 ps | signoff slack | yes |
+| Setup, shift | >= 0 ps | +4,641 ps at SS | signoff slack | yes |
+| Hold, shift, SS / TT / FF | >= 0 ps | -4.9 / -1.2 / -0.9 ps (8, 2, 1 reset-input endpoints) | signoff slack | no |
+| Clock skew per domain, func, SS | <= 80 ps | core 59.1, axil 7.4, rx 22.2 to 26.6 ps | scripts/check_clocks.py | yes |
+| Clock skew, shift, SS / FF | <= 80 ps | 63.7 / 63.6 ps | scripts/check_clocks.py | yes |
+| Insertion, core_clk / rx_clkN, SS | <= 350 ps | 341.1 / 169.5 to 180.3 ps | scripts/check_clocks.py | yes |
+| Insertion, axil_clk, SS | <= 420 ps | 337.0 ps | scripts/check_clocks.py | yes |
+| Clock-pin slew, TT | <= 60 ps | 85.9 ps at one register | signoff clocks | no |
+| Slew, every net | <= 320 ps | 331 ps on one 115-load net | signoff electrical | no |
+| Gray bus bit-to-bit skew | <= 200 ps | 29.1 ps worst | scripts/check_gray.py | yes |
+| Gray bus delay | <= 800 ps | 215.7 ps worst | scripts/check_gray.py | yes |
+| SLVT share of cells | <= 35% | 2.6% | scripts/check_cells.py | yes |
 | Latency, west pin to last byte | <= 380 cycles | 369 cycles | bench latency run | yes |
 | Decoded throughput | >= 79.9 Gbit/s | 80.0 Gbit/s | bench workload run | yes |
-| Static IR drop per rail | <= 2% | passes (estimate: typical-only SRAM views) | signoff ir, run 03 | yes |
-| DRC, LVS, routing | clean | clean | signoff drc, lvs, routing, run 03 | yes |
-| Instances | about 50,000 | 67,778 (55,058 after placement) | scripts/check_cells.py, run 03 | report |
-| Utilization at placement | 52% | 51.6% | scripts/check_floorplan.py | yes |
+| Static IR drop per rail | <= 2% | 1.91% (estimate: typical-only SRAM views) | signoff ir | yes |
+| DRC, LVS, routing | clean | fail after the ECO's flavour swaps; the database before the ECO passes the routing check | signoff drc, lvs, routing | no |
+| Die area | <= 27,516 um2 | 27,516 um2 | signoff goals | yes |
+| Instances | about 50,000 | 63,867 (54,971 after placement), 6,004 of them hold buffers | scripts/count_cells.py | report |
+| Power, workload run | report | 96.4 mW (79.8 mW macros) | signoff power | report |
 
 ## RTL freeze
 
@@ -70,11 +74,13 @@ KLayout, and Python 3 with pytest and docutils (Debian's `python3-pytest` and
 | --- | --- |
 | `make ci` | The test command: model tests, own-check tests, lock, design, bench, coverage and mutants, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make bench` | The twelve testbench runs through `signoff` |
-| `make place` / `cts` / `route` / `final` | The flow stages (`FLOW_VARIANT=v2` for the run of record) |
-| `make signoff FLOW_VARIANT=v2` | The flow to GDS, `signoff run` and the project's own checks |
-| `make eco FLOW_VARIANT=v3` | `flow/eco.tcl` on a copy of a routed variant's results, then the finishing stage |
-| `make handoff FLOW_VARIANT=v2` | GDS, netlist, SPEF, SDC by mode, LEF and Liberty, and the Gray bus report, in `build/handoff/` |
+| `make place` / `cts` / `route` | The flow stages of the release flow (default variant `base`) |
+| `make eco` | The shift-mode hold stage after the trees, routing, and the ECO stage, which reports the routed slack of each mode and corner |
+| `make final` | The flow to GDS, ECO stage included |
+| `make signoff` | `make final`, then `signoff run` and the project's own checks |
+| `make handoff` | GDS, netlist with chain description, SDC by mode, SPEF and Liberty at SS and FF, LEF and the Gray bus report in `build/handoff/`, each read back by a second tool |
 
-The sign-off figures of run 03 are recorded in `runs/signoff.csv`
-(`signoff run --record`). `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
-is 4 (doc/spec.rst, section 10.4).
+`build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
+is 4 (doc/spec.rst, section 10.4). Trial variants of the flow (c, e, p and x
+in `runs/04_clock_structure.rst`) ran by hand on copies of a placed or
+routed database and are not part of the Makefile.
