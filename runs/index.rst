@@ -78,6 +78,16 @@ from the stage named. Area is standard-cell area without tap and fill cells.
      - 0 in the router, 18,845 after the ECO swaps (sign-off)
      - 8,770 (sign-off)
 
+   * - 06
+     - 0c89978
+     - clock tree, stopped
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+
 2. Records
 ==========
 
@@ -89,3 +99,4 @@ Each run that decided something has a short record.
 * ``03_first_gds.rst``: first GDS and full sign-off, with ``03_gray_buses.txt``
 * ``04_clock_structure.rst``: tree trials, test clock distribution, ECO trials
 * ``05_clean_run.rst``: designed trees from a clean checkout, with ``05_worst_paths.txt``
+* ``06_tree_target.rst``: a run stopped at the tree stage by a padding target of 414 ps

@@ -52,6 +52,26 @@ figure.
 | Instances | about 50,000 | 63,867 (54,971 after placement), 6,004 of them hold buffers | scripts/count_cells.py | report |
 | Power, workload run | report | 96.4 mW (79.8 mW macros) | signoff power | report |
 
+## Open items and release
+
+The clock structure of the specification's section 12 is built and met
+every clock target in run 05, and functional setup and hold are met at
+every corner. Still open, each in `signoff/pending`: routing, DRC and LVS,
+which failed only after the ECO stage's flavour swaps (the database before
+the ECO passes the routing check, and the ECO stage swaps nothing by default
+since commit 0c89978); shift hold at the reset inputs (-4.9 ps); one clock
+pin at 85.9 ps of slew, a register placed 90 um from its gated leaf; and one
+net 3% over its slew limit. The fixes since run 05 (ECO report-only, a 25 ps
+shift hold margin, a 20% slew margin in design repair) have not yet been run
+to GDS: run 06 was stopped at the tree stage (`runs/06_tree_target.rst`).
+The own clock-slew check measures nothing while the SDC sets no clock-path
+limit, so the 60 ps clock-pin limit is judged by `signoff` alone.
+
+Release 1.0 is not made. It needs a `make signoff` from a clean checkout
+after the last change to the flow (commit 7580cde), which has not been run.
+The hand-off views were built from run 05's database and read back
+(`runs/05_handoff.txt`).
+
 ## RTL freeze
 
 The RTL is frozen at commit a3cd817. The frozen outline is the one of run
