@@ -100,7 +100,7 @@ KLayout, and Python 3 with pytest and docutils (Debian's `python3-pytest` and
 | `make signoff` | `make final`, then `signoff run` and the project's own checks |
 | `make handoff` | GDS, netlist with chain description, SDC by mode, SPEF and Liberty at SS and FF, LEF and the Gray bus report in `build/handoff/`, each read back by a second tool |
 
-`build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
+The sign-off figures of run 05 are recorded in `runs/signoff.csv` (written by `signoff run --record` on run 05's database). CI ran on a clean clone of commit 7a747d5 in 16.5 minutes. `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
 is 4 (doc/spec.rst, section 10.4). Trial variants of the flow (c, e, p and x
 in `runs/04_clock_structure.rst`) ran by hand on copies of a placed or
 routed database and are not part of the Makefile.
