@@ -854,9 +854,15 @@ axil and lane trees from their roots, and ``flow/cts_post.tcl`` then fixes
 the structure around them. Every object is found by query
 (``flow/clock_tree.tcl``): macro clock pins by their Liberty clock
 attribute, the test clock gate as the one combinational load of the core_clk
-port, the test clock muxes as the loads of that gate, and the divider as the
-register behind axil_clk's source pin. The trees and their targets are given
-in the following table.
+port with ``test_mode`` among its inputs, the test clock muxes as the loads
+of that gate, and the divider as the register behind axil_clk's source pin,
+through buffers and inverters only. The stage stops with a message when the
+netlist differs from this: another cell on the core_clk port net, a gate
+count other than one, a load count other than five muxes, a macro clock pin
+count other than 18, or a cell other than a buffer or inverter between
+axil_clk's source and the divider. Macro pins and gate copies hang only on
+nets reached from a root through buffers, never behind an inverter. The
+trees and their targets are given in the following table.
 
 =========  ==================================  ================================  =========  ======
 Tree       Root                                Sinks                             Insertion  Skew
@@ -880,7 +886,17 @@ own and matches the two branches with delay buffers near the root, which in
 run 03 left 127.6 ps of skew and 368.1 ps of insertion. After the tree is
 built, those delay buffers and buffers that drive only one further buffer are
 removed, and the buffers of the first three levels below the pin become
-``BUFx16f``, since every sink waits on them. Registers that share a net with
+``BUFx16f``, since every sink waits on them. A register placed more than
+40 um from its leaf driver moves to the nearest leaf of the same gated
+branch, when that leaf is less than half as far. A register of a gated
+branch with no such leaf gets a copy of the branch's clock gate beside it,
+with the same enable and test enable nets, clocked from the nearest net of
+the free tree, and later registers of that branch within 40 um share the
+copy. In run 03 and run 05 one solver register, placed 90 um from the rest
+of its gated branch, broke the 60 ps clock-pin slew limit on its long leaf
+wire; a buffer of its own in front of it (run 06) arrived late enough to
+raise the padding target of every leaf to 414 ps. The copy is padded like
+any other leaf. Registers that share a net with
 deeper branches are moved behind a buffer of their own. Every branch and leaf
 whose registers arrive early then gets ``BUFx4`` buffers in front of it,
 shared where a whole branch is early, until each leaf's mean arrival lies
@@ -935,7 +951,19 @@ delay buffers at each mux input bring that tree's mean arrival to the core
 mean. All domains then meet within the skew of their own trees, and the
 chains need lockup latches only where they pass between trees.
 
-12.6 Trees as built
+12.6 Stage check
+----------------
+
+After timing repair and detailed placement the tree stage measures every
+tree again on placement parasitics (``clock_check_trees``) and stops when a
+leaf's mean arrival is more than 20 ps from its tree's register mean, a
+macro clock pin's lead on its tree's registers is outside 5 to 55 ps
+(30 ps planned), or the axil mean, or in test mode the mean behind a test
+clock mux, is more than 25 ps from the core mean. Each of these would use
+up a large part of the 80 ps skew target, or of the macros' hold, before
+routing.
+
+12.7 Trees as built
 -------------------
 
 The routed trees of run 05 (commit 564522f) are given in the following

@@ -30,17 +30,57 @@ proc clock_macro_pins {} {
     return $pins
 }
 
-# Combinational cells on a clock port net, other than the tree itself: the
-# test clock gate ahead of the clock muxes
-proc clock_port_gates {port} {
+# The test clock gate on a clock port net: the one combinational cell there
+# with test_mode among its inputs (through buffers and inverters), whose
+# output feeds only the test clock muxes. Any other cell on the port net
+# stops the stage, as does a gate count other than one.
+proc clock_port_gates {port {muxes 5}} {
     set gates {}
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
         if {[$master isBlock] || [clock_is_register $master] || [clock_is_gate $master]} continue
+        set tested 0
+        set output ""
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal]} { set output [$pin getNet] }
+            if {[$pin isInputSignal] && $pin ne $iterm && [clock_from_port [$pin getNet] test_mode]} {
+                set tested 1
+            }
+        }
+        if {!$tested} {
+            error "clock: [$inst getName] ([$master getName]) on the $port net is no test clock gate"
+        }
+        set loads 0
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal]} { incr loads }
+        }
+        if {$loads != $muxes} {
+            error "clock: test clock gate [$inst getName] drives $loads pins, expected $muxes muxes"
+        }
         lappend gates $iterm
     }
+    if {[llength $gates] != 1} {
+        error "clock: [llength $gates] test clock gates on the $port net, expected 1"
+    }
     return $gates
+}
+
+# Whether a net comes from an input port through buffers and inverters
+proc clock_from_port {net port} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {$net eq "NULL"} { return 0 }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} { return 1 }
+        }
+        set driver [clock_net_driver $net]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return 0 }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
 }
 
 # Register and macro clock pins behind a net, through buffers, inverters,
@@ -145,8 +185,8 @@ proc clock_report {label iterms} {
         $label $count $mean $earliest $latest [expr {$latest - $earliest}]]
 }
 
-# Nets of one tree from its root, through buffers and inverters only, so that
-# gated branches are left out
+# Nets of one tree from its root, through buffers only, so that gated
+# branches and any inverted net are left out
 proc clock_tree_nets {root} {
     set nets {}
     set queue [list $root]
@@ -158,7 +198,7 @@ proc clock_tree_nets {root} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
             lappend queue [[$inst findITerm Y] getNet]
         }
     }
@@ -177,6 +217,9 @@ proc clock_divider {clock} {
     set inst [clock_source_inst $clock]
     for {set depth 0} {$depth < 8} {incr depth} {
         if {[clock_is_register [$inst getMaster]]} { return $inst }
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            error "clock: [$inst getName] ([[$inst getMaster] getName]) between $clock and its divider"
+        }
         set driver [clock_net_driver [[$inst findITerm A] getNet]]
         if {$driver eq "NULL"} break
         set inst [$driver getInst]
@@ -562,13 +605,20 @@ proc clock_branch_head {inst} {
 
 # Registers placed far from their leaf driver move to the nearest leaf of
 # the same gated branch, since a long leaf wire breaks the clock-pin slew.
+# A register of a gated branch with no leaf nearby gets a copy of the
+# branch's clock gate beside it, with the same enable and test pins, clocked
+# from the nearest branch net of the free tree. A copy serves every such
+# register within the limit of it. Leaf matching then pads the copy's input
+# to the common target, as for any other leaf.
 proc clock_recluster {root limit} {
+    estimate_parasitics -placement
     set leaves [dict create]
     set groups [clock_leaf_groups $root]
     dict for {driver registers} $groups {
         dict lappend leaves [clock_branch_head [$driver getInst]] $driver
     }
     set moved 0
+    set copies [dict create]
     dict for {driver registers} $groups {
         set head [clock_branch_head [$driver getInst]]
         lassign [clock_iterm_location $driver] dx dy
@@ -587,6 +637,9 @@ proc clock_recluster {root limit} {
                     set best_distance $other_distance
                 }
             }
+            if {$best eq "" && $head ne "root"} {
+                set best [clock_gate_copy $root $head $iterm $limit copies]
+            }
             if {$best eq ""} continue
             $iterm disconnect
             $iterm connect [$best getNet]
@@ -594,4 +647,168 @@ proc clock_recluster {root limit} {
         }
     }
     return $moved
+}
+
+# The output pin of a copy of clock gate head near one register: an earlier
+# copy within limit, else a new one placed at the register
+proc clock_gate_copy {root head iterm limit copies_name} {
+    upvar $copies_name copies
+    lassign [clock_iterm_location $iterm] x y
+    if {[dict exists $copies $head]} {
+        foreach output [dict get $copies $head] {
+            lassign [clock_iterm_location $output] ox oy
+            if {(abs($ox - $x) + abs($oy - $y)) / 1000.0 <= $limit} { return $output }
+        }
+    }
+    set block [ord::get_db_block]
+    set gate [$block findInst $head]
+    set clock_pin [$gate findITerm CLK]
+    set count 0
+    if {[dict exists $copies $head]} { set count [llength [dict get $copies $head]] }
+    set name ${head}_copy_$count
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    set core [$block getCoreArea]
+    set width [[$gate getMaster] getWidth]
+    $copy setLocation [expr {max([$core xMin], min([$core xMax] - $width, $x))}] \
+        [expr {max([$core yMin], min([$core yMax] - [[$gate getMaster] getHeight], $y))}]
+    $copy setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach pin [$gate getITerms] {
+        set other [$copy findITerm [[$pin getMTerm] getName]]
+        if {[$pin isOutputSignal]} {
+            $other connect $net
+            set output $other
+        } elseif {$pin ne $clock_pin && [$pin getNet] ne "NULL"} {
+            $other connect [$pin getNet]
+        }
+    }
+    [$copy findITerm CLK] connect \
+        [clock_macro_net $iterm $root [clock_arrival $clock_pin] 0.5]
+    dict lappend copies $head $output
+    utl::report "clock: $name beside [[$iterm getInst] getName]"
+    return $output
+}
+
+# -----------------------------------------------------------------------------
+# Final check of the trees
+# -----------------------------------------------------------------------------
+
+# The root net above a clock pin: up through buffers and clock gates to the
+# port net or the output of a clock mux
+proc clock_root_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 60} {incr depth} {
+        set driver [clock_net_driver $net]
+        if {$driver eq "NULL"} { return $net }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[clock_is_gate $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^BUF} [$master getName]]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return $net
+        }
+    }
+    error "clock: no root found above [[$iterm getInst] getName]"
+}
+
+# Every tree measured on placement parasitics, found by query: the leaf
+# means of core_clk and of each lane tree against their tree's register
+# mean, each macro clock pin's lead on the registers of its tree, the
+# axil_clk mean against the core mean in func mode, and in test mode the mean
+# behind each test clock mux against the core mean. Each figure outside its
+# tolerance is reported, and with stop set the stage ends with an error.
+proc clock_check_trees {leaf_tolerance lead_min lead_max branch_tolerance stop} {
+    set block [ord::get_db_block]
+    set problems {}
+    set core_root [[$block findBTerm core_clk] getNet]
+    set divider [clock_divider axil_clk]
+    set roots [list $core_root]
+    foreach lane {0 1 2 3} {
+        set mux [[lindex [[[$block findBTerm rx_clk$lane] getNet] getITerms] 0] getInst]
+        foreach pin [$mux getITerms] {
+            if {[$pin isOutputSignal]} { lappend roots [$pin getNet] }
+        }
+    }
+
+    set axil_root [[[clock_source_inst axil_clk] findITerm Y] getNet]
+
+    # In func mode the core tree's registers are those that the lane and
+    # axil trees, behind the test clock gates, do not reach.
+    set_case_analysis 0 [get_ports test_mode]
+    estimate_parasitics -placement
+    set others [dict create]
+    foreach root [concat [lrange $roots 1 end] [list $axil_root]] {
+        foreach iterm [clock_sinks $root] { dict set others $iterm 1 }
+    }
+    set means [dict create]
+    foreach root $roots {
+        set registers {}
+        foreach iterm [clock_sinks $root] {
+            if {[$iterm getInst] ne $divider && ![[[$iterm getInst] getMaster] isBlock]
+                && ($root ne $core_root || ![dict exists $others $iterm])} {
+                lappend registers $iterm
+            }
+        }
+        lassign [clock_spread $registers] mean earliest latest
+        dict set means [$root getName] $mean
+        set worst 0.0
+        dict for {driver group} [clock_leaf_groups $root] {
+            set offset [expr {[lindex [clock_spread $group] 0] - $mean}]
+            if {abs($offset) > abs($worst)} { set worst $offset }
+            if {abs($offset) > $leaf_tolerance} {
+                lappend problems [format "leaf %s %+.1f ps from its tree mean" [[$driver getInst] getName] $offset]
+            }
+        }
+        utl::report [format "clock check: %-44s mean %6.1f ps, spread %5.1f ps, worst leaf %+5.1f ps" \
+            [$root getName] $mean [expr {$latest - $earliest}] $worst]
+    }
+    foreach iterm [clock_macro_pins] {
+        set root [clock_root_of $iterm]
+        set lead [expr {[dict get $means [$root getName]] - [clock_arrival $iterm]}]
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        utl::report [format "clock check: macro %-38s lead %5.1f ps" $name $lead]
+        if {$lead < $lead_min || $lead > $lead_max} {
+            lappend problems [format "macro %s lead %.1f ps" $name $lead]
+        }
+    }
+    set core_mean [dict get $means [$core_root getName]]
+    set offset [expr {[lindex [clock_spread [clock_sinks $axil_root]] 0] - $core_mean}]
+    utl::report [format "clock check: axil_clk mean %+.1f ps from the core mean" $offset]
+    if {abs($offset) > $branch_tolerance} {
+        lappend problems [format "axil_clk %+.1f ps from the core mean" $offset]
+    }
+
+    # Test mode: core_clk reaches every register, through the gate copies
+    set_case_analysis 1 [get_ports test_mode]
+    set registers {}
+    foreach iterm [clock_sinks $core_root] {
+        if {[$iterm getInst] ne $divider && ![[[$iterm getInst] getMaster] isBlock]} {
+            lappend registers $iterm
+        }
+    }
+    lassign [clock_spread $registers] test_mean
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match test_clock_gate_* [$inst getName]]} continue
+        incr gates
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal]} { set net [$pin getNet] }
+        }
+        set offset [expr {[lindex [clock_spread [clock_sinks $net]] 0] - $test_mean}]
+        utl::report [format "clock check: test mode, %-20s mean %+.1f ps from the core mean" [$inst getName] $offset]
+        if {abs($offset) > $branch_tolerance} {
+            lappend problems [format "test mode %s %+.1f ps from the core mean" [$inst getName] $offset]
+        }
+    }
+    if {$gates != 5} { lappend problems "$gates test clock gate copies, expected 5" }
+    set_case_analysis 0 [get_ports test_mode]
+
+    foreach problem $problems { utl::report "clock check: out of tolerance: $problem" }
+    if {$stop && [llength $problems]} {
+        error "clock: [llength $problems] tree figures out of tolerance after detailed placement"
+    }
+    return [llength $problems]
 }

@@ -265,3 +265,14 @@ repair_timing_helper
 
 detailed_placement
 check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Final check
+# -----------------------------------------------------------------------------
+
+# Every tree is measured again as placed. The stage stops when a leaf mean
+# is more than 20 ps from its tree's mean, a macro lead is outside 5 to
+# 55 ps (planned 30 ps), or the axil mean or a test-mode branch mean is more
+# than 25 ps from the core mean: each of these would use up a large part of
+# the 80 ps skew target, or the macros' hold, before routing.
+clock_check_trees 20.0 5.0 55.0 25.0 1

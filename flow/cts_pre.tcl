@@ -11,10 +11,16 @@ set_wire_rc -clock -layer M5
 # Macro clock pins
 # The tree builder would put the ten macros on a branch of their own. They
 # are taken off here and hung on the register tree after it is built.
+# The specification's ten macros have 18 clock pins (a write and a read
+# clock on each of the eight two-port macros, one clock on each of the two
+# single-port ones); another count means the netlist differs from it.
 set ::clock_macro_pins {}
 foreach iterm [clock_macro_pins] {
     lappend ::clock_macro_pins [list $iterm [$iterm getNet]]
     $iterm disconnect
+}
+if {[llength $::clock_macro_pins] != 18} {
+    error "clock: [llength $::clock_macro_pins] macro clock pins found, expected 18"
 }
 
 # Test clock gate
