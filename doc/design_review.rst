@@ -332,7 +332,10 @@ The findings are listed in the following table.
        loads, check the counts (one gate, five muxes, 18 macro clock pins,
        at least one removed delay buffer), accept only non-inverting nets,
        and stop with a message when the netlist differs.
-     - open
+     - fixed in 4552dee: the gate is found by its ``test_mode`` input and
+       its five mux loads, 18 macro clock pins and only buffers or
+       inverters before the divider are required, and macro pins and gate
+       copies hang only on nets reached through buffers
    * - C9
      - The tree stage reports its trees before timing repair and detailed
        placement, and the padding, the axil delay and the test delay stop
@@ -342,7 +345,10 @@ The findings are listed in the following table.
      - Minor
      - Measure every tree again after detailed placement and stop the stage
        when a leaf, a macro lead or a branch mean is outside its tolerance.
-     - open
+     - fixed in 4552dee: ``clock_check_trees`` after detailed placement
+       (section 12.6 of the specification); the stage's own delay steps
+       still stop after a fixed number of passes, and the check catches
+       what they leave
    * - C10
      - ``flow/eco.tcl`` writes ``5_route.odb`` over its own input, so a
        second ``make eco`` after a failed session repairs a partly repaired
@@ -381,7 +387,10 @@ The findings are listed in the following table.
      - Minor
      - Split that leaf or limit the diameter of gated leaves, and check the
        clock pin slew at the typical corner in the tree stage.
-     - fixed in 0c89978, run 06
+     - fixed in 4552dee: a register of a gated branch with no nearer leaf
+       gets a copy of the branch's clock gate beside it (the buffer of its
+       own tried in 0c89978 raised the padding target to 414 ps in run 06
+       and was removed)
    * - C13
      - Section 12.5 of the specification still describes the single gate at
        the pin with repeaters, which the flow no longer builds, and section
@@ -400,7 +409,9 @@ trees below the muxes were shortened (C2, section 12.5 of the
 specification). ``test_mode`` is repaired with its case analysis lifted after
 the gates are copied (C3). Macro pins hang on branch nets only and get delay
 buffers up to their lead (C5). Registers over 40 um from their leaf driver
-move to a nearer leaf of their gated branch or get a buffer of their own
-(C12). The ECO stage reports the routed slack by mode and corner and swaps
-flavours only when asked, since the swaps broke the routing in run 05
-(C10). C4, C8 and C9 stay open.
+move to a nearer leaf of their gated branch, or, in commit 4552dee, get a
+copy of the branch's clock gate beside them (C12). The ECO stage reports the
+routed slack by mode and corner and swaps flavours only when asked, since the
+swaps broke the routing in run 05 (C10). Commit 4552dee also checks the
+query counts (C8) and measures every tree again after detailed placement
+(C9). C4 stays open.
