@@ -88,6 +88,26 @@ from the stage named. Area is standard-cell area without tap and fill cells.
      - not run
      - not measured
 
+   * - 07
+     - a9fd01a
+     - GDS from a clean checkout, full sign-off
+     - +10.5 (sign-off)
+     - 0 (sign-off)
+     - +8.7 func, -11.1 shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 9,462 (sign-off)
+
+   * - 08
+     - 4552dee
+     - detailed route, stopped
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not measured
+
 2. Records
 ==========
 
@@ -100,3 +120,4 @@ Each run that decided something has a short record.
 * ``04_clock_structure.rst``: tree trials, test clock distribution, ECO trials
 * ``05_clean_run.rst``: designed trees from a clean checkout, with ``05_worst_paths.txt``
 * ``06_tree_target.rst``: a run stopped at the tree stage by a padding target of 414 ps
+* ``07_shift_margin.rst``: routing, DRC and LVS clean without the ECO swaps; the 25 ps shift hold margin's 10,124 buffers (run 08 stopped in routing)
