@@ -390,7 +390,7 @@ The findings are listed in the following table.
      - fixed in 4552dee: a register of a gated branch with no nearer leaf
        gets a copy of the branch's clock gate beside it (the buffer of its
        own tried in 0c89978 raised the padding target to 414 ps in run 06
-       and was removed)
+       and was removed); worst clock-pin slew 39.8 ps at TT in run 09
    * - C13
      - Section 12.5 of the specification still describes the single gate at
        the pin with repeaters, which the flow no longer builds, and section
@@ -414,4 +414,8 @@ copy of the branch's clock gate beside them (C12). The ECO stage reports the
 routed slack by mode and corner and swaps flavours only when asked, since the
 swaps broke the routing in run 05 (C10). Commit 4552dee also checks the
 query counts (C8) and measures every tree again after detailed placement
-(C9). C4 stays open.
+(C9). Run 09 (commit 51e767b, the release run) built these trees and
+passed sign-off. C4 stays open: axil_clk is still matched at the slow
+corner only, and its paths to and from core_clk meet hold with buffers
+(run 09: axil mean 312.3 ps against the core's 293.7 ps at SS, 164.0 against
+182.2 ps at FF).

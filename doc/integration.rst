@@ -38,19 +38,19 @@ synchronizers take every crossing.
 -----------------------------
 
 The mean clock arrival at the registers, from each clock pin, is given in
-the following table for the router's balancing (sign-off figures of run 05,
-commit 564522f). The port budgets of ``doc/interface.rst`` count from these
-mean arrivals.
+the following table for the router's balancing (sign-off figures of run 09,
+the release run, commit 51e767b). The port budgets of ``doc/interface.rst``
+count from these mean arrivals.
 
 =============  ==========  ==========  ==========
 Clock          SS (ps)     TT (ps)     FF (ps)
 =============  ==========  ==========  ==========
-core_clk       293.8       222.5       182.2
-axil_clk       308.4       215.1       161.5
+core_clk       293.7       222.4       182.2
+axil_clk       312.3       217.9       164.0
 rx_clk0        157.2       112.0       86.3
-rx_clk1        161.5       114.9       88.5
-rx_clk2        157.9       112.1       86.2
-rx_clk3        147.8       105.0       80.8
+rx_clk1        160.3       113.9       87.5
+rx_clk2        158.4       112.8       86.8
+rx_clk3        150.6       107.0       82.2
 scan_clk       293.9       222.0       181.4
 =============  ==========  ==========  ==========
 
@@ -170,4 +170,5 @@ their power independently.
 In the bench's workload run (four lanes at UHBR20, 7.92 us), one instance
 draws 96.4 mW at the typical corner, of which 79.8 mW is in the macros at
 their typical-view figures and 6.8 mW in the clock network (sign-off power
-of run 05). The static drop with that power is 1.91% per rail.
+of run 09, commit 51e767b). The static drop with that power is 1.91% on VDD
+and 1.69% on VSS.

@@ -966,22 +966,25 @@ routing.
 12.7 Trees as built
 -------------------
 
-The routed trees of run 05 (commit 564522f) are given in the following
-table, from ``scripts/check_clocks.py`` at the slow corner. Skew is the
-spread of the late arrival over a domain's register and macro clock pins,
-and insertion runs from the clock's pin to its latest sink.
+The routed trees of run 09 (the release run, commit 51e767b) are given in
+the following table, from ``scripts/check_clocks.py`` at the slow corner.
+Skew is the spread of the late arrival over a domain's register and macro
+clock pins, and insertion runs from the clock's pin to its latest sink.
 
 =========  =========  ==============  ===========
 Clock      Skew (ps)  Insertion (ps)  Target
 =========  =========  ==============  ===========
-core_clk   59.1       341.1           80 / 350
-axil_clk   7.4        337.0           80 / 420
-rx_clk0-3  22.2-26.6  169.5-180.3     80 / 350
-scan_clk   63.7       344.1           80 / none
+core_clk   65.5       345.9           80 / 350
+axil_clk   7.9        341.2           80 / 420
+rx_clk0-3  22.1-25.4  170.6-176.1     80 / 350
+scan_clk   65.5       345.9           80 / none
 =========  =========  ==============  ===========
 
-The tree and shift hold stages added 5,474 hold buffers, against 10,494 in
-run 03, of which 911 sit in front of SRAM inputs.
+The worst clock-pin slew at the typical corner is 39.8 ps, at the divider's
+clock pin (sign-off, run 09). The final database holds 6,318 hold buffers
+(``scripts/count_cells.py``), against 10,286 in run 03: 958 in front of SRAM
+inputs, 3,700 on scan paths, 716 on lane inputs and 944 elsewhere. The shift
+hold stage inserted 518 of them.
 
 13. Test
 ========

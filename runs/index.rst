@@ -108,6 +108,16 @@ from the stage named. Area is standard-cell area without tap and fill cells.
      - not run
      - not measured
 
+   * - 09
+     - 51e767b
+     - GDS from a clean checkout, full sign-off (release run, SIGNOFF PASS)
+     - +15.2 (sign-off)
+     - 0 (sign-off)
+     - +1.9 func, +1.9 shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,796 (sign-off)
+
 2. Records
 ==========
 
@@ -121,3 +131,4 @@ Each run that decided something has a short record.
 * ``05_clean_run.rst``: designed trees from a clean checkout, with ``05_worst_paths.txt``
 * ``06_tree_target.rst``: a run stopped at the tree stage by a padding target of 414 ps
 * ``07_shift_margin.rst``: routing, DRC and LVS clean without the ECO swaps; the 25 ps shift hold margin's 10,124 buffers (run 08 stopped in routing)
+* ``09_release.rst``: the release run, SIGNOFF PASS, with ``09_worst_paths.txt`` and ``09_handoff.txt``

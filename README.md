@@ -20,57 +20,67 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Status
 
-The design is **not signed off**. Every miss stands in `signoff/pending` with
-its figure and cause. The figures below come from run 05 (commit 564522f,
-`make signoff` on a clean checkout with an empty build folder), recorded in
-`runs/05_clean_run.rst`. Paths that touch the SRAM macros rest on their
-typical-only views and are estimates.
+**Release 1.0** applies to commit 51e767b. It is signed off: `make signoff`
+on a clean checkout of that commit with an empty build folder (run 09,
+12:36 to 13:56 UTC on 2026-12-24, recorded in `runs/09_release.rst`) ended
+with
 
-The table gives each target of the requirements against the measured
-figure.
+    SIGNOFF PASS dpin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-| Target | Limit | Measured (run 05) | Source | Met |
+and every own check passed (clocks, Gray buses, cells, clock slew, four-state
+simulation, scan shift simulation). `signoff/pending` is empty. The figures
+below come from that run. Paths that touch the SRAM macros rest on their
+typical-only views and are estimates. Later commits change only records and
+documents.
+
+| Target | Limit | Measured (run 09) | Source | Met |
 | --- | --- | --- | --- | --- |
-| Setup, func, SS / TT / FF | >= 0 ps | +15.7 / +179.6 / +246.9 ps | signoff slack | yes |
-| Hold, func, SS / TT / FF | >= 0 ps | +21.5 / +14.2 / +4.1 ps | signoff slack | yes |
-| Setup, shift | >= 0 ps | +4,641 ps at SS | signoff slack | yes |
-| Hold, shift, SS / TT / FF | >= 0 ps | -4.9 / -1.2 / -0.9 ps (8, 2, 1 reset-input endpoints) | signoff slack | no |
-| Clock skew per domain, func, SS | <= 80 ps | core 59.1, axil 7.4, rx 22.2 to 26.6 ps | scripts/check_clocks.py | yes |
-| Clock skew, shift, SS / FF | <= 80 ps | 63.7 / 63.6 ps | scripts/check_clocks.py | yes |
-| Insertion, core_clk / rx_clkN, SS | <= 350 ps | 341.1 / 169.5 to 180.3 ps | scripts/check_clocks.py | yes |
-| Insertion, axil_clk, SS | <= 420 ps | 337.0 ps | scripts/check_clocks.py | yes |
-| Clock-pin slew, TT | <= 60 ps | 85.9 ps at one register | signoff clocks | no |
-| Slew, every net | <= 320 ps | 331 ps on one 115-load net | signoff electrical | no |
-| Gray bus bit-to-bit skew | <= 200 ps | 29.1 ps worst | scripts/check_gray.py | yes |
-| Gray bus delay | <= 800 ps | 215.7 ps worst | scripts/check_gray.py | yes |
+| Setup, func, SS / TT / FF | >= 0 ps | +15.2 / +168.3 / +245.7 ps | signoff slack | yes |
+| Hold, func, SS / TT / FF | >= 0 ps | +20.3 / +9.9 / +1.9 ps | signoff slack | yes |
+| Setup, shift | >= 0 ps | +4,639 ps at SS | signoff slack | yes |
+| Hold, shift, SS / TT / FF | >= 0 ps | +10.8 / +9.9 / +1.9 ps | signoff slack | yes |
+| Clock skew per domain, func, SS | <= 80 ps | core 65.5, axil 7.9, rx 22.1 to 25.4 ps | scripts/check_clocks.py | yes |
+| Clock skew, shift, SS / FF | <= 80 ps | 65.5 / 67.7 ps | scripts/check_clocks.py | yes |
+| Insertion, core_clk / rx_clkN, SS | <= 350 ps | 345.9 / 170.6 to 176.1 ps | scripts/check_clocks.py | yes |
+| Insertion, axil_clk, SS | <= 420 ps | 341.2 ps | scripts/check_clocks.py | yes |
+| Clock-pin slew, TT | <= 60 ps | 39.8 ps | signoff clocks | yes |
+| Slew, every net | <= 320 ps | 280 ps worst (FF) | signoff electrical | yes |
+| Gray bus bit-to-bit skew | <= 200 ps | 31.4 ps worst | scripts/check_gray.py | yes |
+| Gray bus delay | <= 800 ps | 216.4 ps worst | scripts/check_gray.py | yes |
 | SLVT share of cells | <= 35% | 2.6% | scripts/check_cells.py | yes |
 | Latency, west pin to last byte | <= 380 cycles | 369 cycles | bench latency run | yes |
 | Decoded throughput | >= 79.9 Gbit/s | 80.0 Gbit/s | bench workload run | yes |
-| Static IR drop per rail | <= 2% | 1.91% (estimate: typical-only SRAM views) | signoff ir | yes |
-| DRC, LVS, routing | clean | fail after the ECO's flavour swaps; the database before the ECO passes the routing check | signoff drc, lvs, routing | no |
+| Static IR drop per rail | <= 2% | 1.91% VDD, 1.69% VSS (estimate: typical-only SRAM views) | signoff ir | yes |
+| DRC, LVS, routing | clean | clean, 0 router violations | signoff drc, lvs, routing | yes |
 | Die area | <= 27,516 um2 | 27,516 um2 | signoff goals | yes |
-| Instances | about 50,000 | 63,867 (54,971 after placement), 6,004 of them hold buffers | scripts/count_cells.py | report |
-| Power, workload run | report | 96.4 mW (79.8 mW macros) | signoff power | report |
+| Instances | about 50,000 | 64,187 (54,978 after placement, 56,691 at synthesis), 6,318 of them hold buffers | scripts/count_cells.py | report |
+| Power, workload run | report | 96.4 mW (79.8 mW macros, 6.8 mW clock) | signoff power | report |
 
-## Open items and release
+## Open items
 
-The clock structure of the specification's section 12 is built and met
-every clock target in run 05, and functional setup and hold are met at
-every corner. Still open, each in `signoff/pending`: routing, DRC and LVS,
-which failed only after the ECO stage's flavour swaps (the database before
-the ECO passes the routing check, and the ECO stage swaps nothing by default
-since commit 0c89978); shift hold at the reset inputs (-4.9 ps); one clock
-pin at 85.9 ps of slew, a register placed 90 um from its gated leaf; and one
-net 3% over its slew limit. The fixes since run 05 (ECO report-only, a 25 ps
-shift hold margin, a 20% slew margin in design repair) have not yet been run
-to GDS: run 06 was stopped at the tree stage (`runs/06_tree_target.rst`).
-The own clock-slew check measures nothing while the SDC sets no clock-path
-limit, so the 60 ps clock-pin limit is judged by `signoff` alone.
+Nothing stands in `signoff/pending`. What remains open or weak:
 
-Release 1.0 is not made. It needs a `make signoff` from a clean checkout
-after the last change to the flow (commit 7580cde), which has not been run.
-The hand-off views were built from run 05's database and read back
-(`runs/05_handoff.txt`).
+- The instance count is 1.28 times the requirements' estimate of about
+  50,000 (56,691 cells at synthesis, before any tree or hold buffer).
+- Review item C4 (`doc/design_review.rst`): axil_clk is matched to core_clk
+  at the slow corner only, and the paths between the two meet hold with
+  buffers.
+- The own clock-slew check (`scripts/check_clock_slew.py`) measures nothing,
+  because the SDC sets no clock-path slew limit; the 60 ps clock-pin limit
+  is judged by `signoff` alone (39.8 ps in run 09).
+- core_clk's insertion (345.9 ps at SS) is 4.1 ps inside its 350 ps target.
+- The ECO stage's own routed timing (the flow's constraints, its own
+  extraction) reported -24.6 ps of hold where sign-off reports +20.3 ps; the
+  difference was not traced, and the stage changes nothing by default.
+- Timing, power and IR figures through the SRAM macros rest on typical-only
+  views.
+- The Liberty views have no arcs for the AXI4-Lite ports, because axil_clk is
+  generated inside the block; their budgets are in the SDC.
+
+The hand-off views were built from run 09's database by `make handoff` and
+read back (`runs/09_handoff.txt`): GDS 77.8 MB, LEF 64.8 kB, netlist
+8.2 MB, scan chain description 1.3 MB, SDC 6.7 / 2.1 kB, SPEF 87.7 MB at each
+corner, Liberty 249.5 / 249.0 kB, Gray bus report 24.4 kB.
 
 ## RTL freeze
 
@@ -100,7 +110,7 @@ KLayout, and Python 3 with pytest and docutils (Debian's `python3-pytest` and
 | `make signoff` | `make final`, then `signoff run` and the project's own checks |
 | `make handoff` | GDS, netlist with chain description, SDC by mode, SPEF and Liberty at SS and FF, LEF and the Gray bus report in `build/handoff/`, each read back by a second tool |
 
-The sign-off figures of run 05 are recorded in `runs/signoff.csv` (written by `signoff run --record` on run 05's database). CI ran on a clean clone of commit 7a747d5 in 16.5 minutes. `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
+The sign-off figures of run 09 are recorded in `runs/signoff.csv` (written by `signoff run --record` on run 09's database). CI (`.ci/run`) passed on a clean clone of commit 51e767b with an empty HOME in 10.8 minutes, alongside run 09. `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
 is 4 (doc/spec.rst, section 10.4). Trial variants of the flow (c, e, p and x
 in `runs/04_clock_structure.rst`) ran by hand on copies of a placed or
 routed database and are not part of the Makefile.
