@@ -99,3 +99,17 @@ Worst paths at each mode and corner are in ``09_worst_paths.txt``
 (``scripts/timing_excerpt.py`` on the run's timing folder), and the hand-off
 views built from this database in ``09_handoff.txt``. ``dpin_layout.png`` is
 this run's GDS (``scripts/layout_picture.py``).
+
+Record and release bars
+=======================
+
+After the run, in the same clone and on the same database, each with its own
+``--out`` folder:
+
+* ``signoff run signoff/dpin.toml --record`` (14:03 to 14:40 UTC) wrote
+  ``runs/signoff.csv`` and ended ``SIGNOFF PASS dpin: 28 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults, record``.
+* ``signoff run signoff/dpin.toml --release``, with that record, ended::
+
+     SIGNOFF PASS dpin: 29 passed; not applicable: frozen, antenna, rebuilt,
+     levels, faults

@@ -28,7 +28,9 @@ with
     SIGNOFF PASS dpin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 and every own check passed (clocks, Gray buses, cells, clock slew, four-state
-simulation, scan shift simulation). `signoff/pending` is empty. The figures
+simulation, scan shift simulation). `signoff run --release` on the same
+database, with its figures recorded in `runs/signoff.csv`, also ended in
+SIGNOFF PASS. `signoff/pending` is empty. The figures
 below come from that run. Paths that touch the SRAM macros rest on their
 typical-only views and are estimates. Later commits change only records and
 documents.
