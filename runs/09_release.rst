@@ -106,10 +106,11 @@ Record and release bars
 After the run, in the same clone and on the same database, each with its own
 ``--out`` folder:
 
-* ``signoff run signoff/dpin.toml --record`` (14:03 to 14:40 UTC) wrote
+* ``signoff run signoff/dpin.toml --record`` (ended 14:41 UTC) wrote
   ``runs/signoff.csv`` and ended ``SIGNOFF PASS dpin: 28 passed; not
   applicable: frozen, antenna, rebuilt, levels, faults, record``.
-* ``signoff run signoff/dpin.toml --release``, with that record, ended::
+* ``signoff run signoff/dpin.toml --release``, with that record, ended at
+  about 14:57 UTC::
 
      SIGNOFF PASS dpin: 29 passed; not applicable: frozen, antenna, rebuilt,
      levels, faults
