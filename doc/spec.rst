@@ -1089,8 +1089,13 @@ is ``BENCH PASS``. The twelve runs are listed below.
        lanes 1 and 3, with no EB overflow and no lock loss. Then lane 3
        sends noise on a 0.5 ns clock, so that its EB overflows (at least 50
        overflows in 200 cycles) and it loses lock, and lane 3 then picks up
-       lane 0's stream and the four lanes align again.
-     - EB_OVERFLOWS, LOCK_LOSSES and beats skipped during the overflow
+       lane 0's stream and the four lanes align again. Last, core_clk
+       stops for 260 ns early in a pair while every lane sends. Every EB
+       fills and drops words, the rest of that pair must arrive whole, every
+       lane loses lock once (LOCK_LOSSES rises by 4), PAIRS_DROPPED rises by
+       one at most, and the lanes align again.
+     - EB_OVERFLOWS, LOCK_LOSSES and beats skipped during the overflow,
+       and the pair interrupted by the core_clk stop
    * - ``+test=uhbr10``
      - 3.2 ns lane clocks, block lock and delivery, and a 64 ns reset of
        lane 2 in mid-pass with its closing beat and relock.
@@ -1122,3 +1127,80 @@ Every run also prints the counters at its end. Counter saturation needs 2^32
 events and is not reached in a bench run. The mutation check of the sign-off
 (``make function``) also runs all twelve runs, with no mutant, on the RTL as
 Yosys reads it, so the bench covers Yosys's reading of the design as well.
+
+While core_clk is stopped, several overflow events of a lane fall between
+two samples of its toggle synchronizer and are counted as one or none, so
+the ppm_fast run requires only that EB_OVERFLOWS rises across the stop.
+
+14.1 Mutants answered by argument
+---------------------------------
+
+The mutation check of the release run (run 09) left five survivors. With
+the core_clk stop in the ppm_fast run, ``make function`` catches one of them
+and passes its bars with the other four still listed as survivors. Those
+four cannot change what the ports show, for the reasons given below. The
+five are listed in the following table by their number in the check's list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Number
+     - Mutant
+     - Answer
+   * - 8
+     - Lane 3 capture, ``!have_low_q`` stuck at 1 in ``low_load``
+     - Argument A
+   * - 19
+     - Lane 3 EB, write enable stuck at 1 at the macro pin
+     - Caught by ``+test=ppm_fast``, in the core_clk stop. Every write
+       that the EB holds back when it is full then lands on the oldest
+       unread word, which belongs to the interrupted pair, and that pair
+       no longer arrives whole.
+   * - 25
+     - Solver queue, ``pending[3]`` stuck at 1
+     - Argument B
+   * - 91
+     - Packer, ``word_done | word_abort`` inverted in ``end_before``
+     - Argument C
+   * - 98
+     - Solver, ``!drop_slot[stage_slot]`` stuck at 1 in ``stage_take``
+     - Argument B
+
+Argument A. The low word register loads in every valid cycle instead of
+only in those that carry the first word of a pair of PHY words. The extra
+loads take the second word, which is never written from that register. A
+write needs ``have_low_q`` high, and ``have_low_q`` is set by a valid cycle
+that loads the register in both designs and is cleared by the next valid
+cycle or by the reset, so every write takes the same low word as in the
+design. The mutant changes only the macro's write data pins while its write
+enable is low, which the macro ignores.
+
+Argument B. Both mutants let the solver run a codeword of a pair that was
+abandoned at a lock loss (section 5), which the design drops unserved.
+Mutant 25 keeps lane 3's entry of such a pair in the queue, and mutant 98
+takes the staged codeword in the cycle of the drop. The results of the
+abandoned codeword are never stored, because the lane's result sets are
+written only for an occupied slot, and the slot was freed at the clock edge
+that issued the drop. It stays free until a new pair is accepted, which
+needs ``align_run``, so it needs a relock (31 headers, at least 128 cycles)
+and a new alignment. The extra iterations (at most eight codewords of four
+iterations) delay no codeword that is decoded. A pair has entries in the
+solver queue only once a lane has ended it, and a pair that is still
+decoded after the lock loss has ended on every lane. Within the deskew range
+of section 3.3 a lane ends a pair at least 102 cycles after the latest lane
+ends the pair before it (96 cycles of deskew backlog read at twice the line
+rate), while the solver serves the eight codewords of that earlier pair in
+34 cycles from its last push (section 10.1). The abandoned codeword
+therefore never shares the solver with a codeword whose result is used, and
+no port changes. Lane skew beyond the deskew range is outside the
+specification.
+
+Argument C. ``ended_q`` marks a pair whose last word reached the packer
+before its pass end, and it is never set. The pass control registers the
+pass end (``pass_done``) from the same pipeline stage, with the same reset
+and lane-reset clear, as the payload pipeline register behind the last word
+(``pay_last``), so the two are high in the same cycles, and the slot
+demultiplexer registers both alike. The last word therefore always comes
+with ``word_done``, ``ended_q`` stays 0 from the first reset on, and
+``end_before`` is 0 in the design and in the mutant.
