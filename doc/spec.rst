@@ -1132,8 +1132,8 @@ While core_clk is stopped, several overflow events of a lane fall between
 two samples of its toggle synchronizer and are counted as one or none, so
 the ppm_fast run requires only that EB_OVERFLOWS rises across the stop.
 
-14.1 Mutants answered by argument
----------------------------------
+14.1 Surviving mutants
+----------------------
 
 The mutation check of the release run (run 09) left five survivors. With
 the core_clk stop in the ppm_fast run, ``make function`` catches one of them
@@ -1184,9 +1184,10 @@ abandoned codeword are never stored, because the lane's result sets are
 written only for an occupied slot, and the slot was freed at the clock edge
 that issued the drop. It stays free until a new pair is accepted, which
 needs ``align_run``, so it needs a relock (31 headers, at least 128 cycles)
-and a new alignment. The extra iterations (at most eight codewords of four
-iterations) delay no codeword that is decoded. A pair has entries in the
-solver queue only once a lane has ended it, and a pair that is still
+and a new alignment, long after the extra iterations have ended. These
+iterations (one codeword for mutant 98, the two codewords of lane 3 for
+mutant 25) delay no codeword that is decoded either. A pair has entries in
+the solver queue only once a lane has ended it, and a pair that is still
 decoded after the lock loss has ended on every lane. Within the deskew range
 of section 3.3 a lane ends a pair at least 102 cycles after the latest lane
 ends the pair before it (96 cycles of deskew backlog read at twice the line
