@@ -16,7 +16,9 @@ from check_clocks import ROOT, CORNERS, EXPECTED_CLOCKS, CheckError, flow_librar
 import check_gray
 
 sys.path.insert(0, os.path.join(ROOT, "flow"))
+sys.path.insert(0, os.path.join(ROOT, "scripts", "handoff"))
 import floorplan
+import plain_sdc
 
 HANDOFF = os.path.join("build", "handoff")
 DESIGN  = "design.json"
@@ -27,19 +29,52 @@ VIEWS = [
     ("lef",       "dpin.lef"),
     ("netlist",   "dpin.v"),
     ("scan",      "dpin_scan_chains.json"),
-    ("sdc_func",  "dpin_func.sdc"),
-    ("sdc_shift", "dpin_shift.sdc"),
+    ("sdc_func_ss",  "dpin_func_ss.sdc"),
+    ("sdc_func_ff",  "dpin_func_ff.sdc"),
+    ("sdc_shift_ss", "dpin_shift_ss.sdc"),
+    ("sdc_shift_ff", "dpin_shift_ff.sdc"),
     ("spef_slow", "dpin_slow.spef"),
     ("spef_fast", "dpin_fast.spef"),
-    ("lib_slow",  "dpin_slow.lib"),
-    ("lib_fast",  "dpin_fast.lib"),
+    ("lib_func_ss",  "dpin_func_ss.lib"),
+    ("lib_func_ff",  "dpin_func_ff.lib"),
+    ("lib_shift_ss", "dpin_shift_ss.lib"),
+    ("lib_shift_ff", "dpin_shift_ff.lib"),
     ("gray",      "dpin_gray_buses.txt"),
     ("readme",    "README.txt"),
 ]
 
-# Each corner's SPEF is read with one mode's SDC, so that two timer sessions
-# read every parasitic and constraint view.
-SESSION_MODES = {"slow": "func", "fast": "shift"}
+# One timer session for each mode and corner, with that corner's libraries
+# and SPEF only
+SESSIONS     = [("func", "ss"), ("func", "ff"), ("shift", "ss"), ("shift", "ff")]
+CORNER_NAMES = {"ss": "slow", "ff": "fast"}
+TOLERANCE_PS = 2.0
+
+# Clock ports of each mode's models
+MODEL_CLOCKS = {"func": ("core_clk", "rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3"), "shift": ("core_clk",)}
+
+# Signal ports with no arc in a mode's models, each with its reason
+HELD = {
+    "func": [
+        ("test_mode",   "held at 0 by case analysis"),
+        ("scan_en",     "held at 0 by case analysis"),
+        ("scan_out[*]", "forced low through the AND gate with scan_en in front of each port"),
+    ],
+    "shift": [
+        ("test_mode",   "held at 1 by case analysis"),
+        ("scan_en",     "held at 1 by case analysis"),
+        ("rx_clk?",     "deselected at the lane clock mux, where test_mode puts scan_clk on the lane tree"),
+    ],
+}
+CONSTANT = [
+    ("axil_bresp[*]",  "tied low in the netlist, since every write response is OKAY"),
+    ("axil_rresp[*]",  "tied low in the netlist, since every read response is OKAY"),
+    ("ts_bytes[0]",    "tied low in the netlist, since ts_bytes counts whole four-byte slot words"),
+    ("ts_bytes[1]",    "tied low in the netlist, since ts_bytes counts whole four-byte slot words"),
+    ("axil_araddr[0]", "not connected, since the registers are decoded from word addresses"),
+    ("axil_araddr[1]", "not connected, since the registers are decoded from word addresses"),
+    ("axil_awaddr[0]", "not connected, since the registers are decoded from word addresses"),
+    ("axil_awaddr[1]", "not connected, since the registers are decoded from word addresses"),
+]
 
 SUPPLIES       = ("VDD", "VSS")
 SUPPLY_LAYER   = "M9"
@@ -345,7 +380,7 @@ def parse_models(text):
     return models
 
 
-def judge_model(corner, model, path, bits, buses):
+def judge_model(mode, corner, model, path, bits, buses):
     if model is None:
         raise CheckError("the timer did not read it")
     if model["error"]:
@@ -359,7 +394,7 @@ def judge_model(corner, model, path, bits, buses):
     if wrong:
         raise CheckError(f"{len(wrong)} pins differ in direction ({', '.join(wrong[:4])})")
 
-    clock_ports = [name for name in EXPECTED_CLOCKS["func"] if name in bits]
+    clock_ports = [name for name in MODEL_CLOCKS[mode] if name in bits]
     for name in clock_ports:
         if name not in model["clocks"]:
             raise CheckError(f"{name} is not a clock pin")
@@ -375,9 +410,9 @@ def judge_model(corner, model, path, bits, buses):
     # A model written with several corners loaded takes the first library's
     # operating point, so its voltage gives the trap away.
     voltage = liberty_value(path, "nom_voltage")
-    kit = liberty_value(flow_libraries(corner)[0], "nom_voltage")
+    kit = liberty_value(flow_libraries(CORNER_NAMES[corner])[0], "nom_voltage")
     if abs(voltage - kit) > 1e-6:
-        raise CheckError(f"nom_voltage {voltage:g} V, the {corner} libraries have {kit:g} V")
+        raise CheckError(f"nom_voltage {voltage:g} V, the {CORNER_NAMES[corner]} libraries have {kit:g} V")
 
     timed = {name for arc in model["arcs"] for name in arc[:2]}
     untimed = sorted(name for name in bits if name not in timed)
@@ -412,15 +447,17 @@ if {$::spef ne ""} {
 
 if {$::sdc ne ""} {
     puts "STEP sdc"
-    set ::clock_tree_built 1
     if {[catch {read_sdc $::sdc} message]} {
         puts "ERROR [lindex [split $message \n] 0]"
     } else {
+        # The checks that sign-off adds to the timer's defaults
+        sta::set_recovery_removal_checks_enabled 1
+        sta::set_gated_clk_checks_enabled 1
         foreach clock [all_clocks] {
             puts "CLOCK [get_name $clock] [lmap source [get_property $clock sources] {get_full_name $source}]"
         }
         foreach side {max min} {
-            puts "SLACK $side [format %.1f [expr {[sta::worst_slack_cmd $side] * 1e12}]]"
+            puts "SLACK $side [format %.3f [expr {[sta::worst_slack_cmd $side] * 1e12}]]"
         }
     }
 }
@@ -585,13 +622,26 @@ def judge_spef(steps, path):
     return f"{nets:,} nets, {step['unannotated']} drivers without parasitics"
 
 
-def judge_sdc(steps, mode):
+def judge_plain(path):
+    """Problems that keep an SDC from being read without the sign-off tool's files."""
+    with open(path) as handle:
+        text = handle.read()
+    problems = plain_sdc.plain_problems(text)
+    if problems:
+        more = f" and {len(problems) - 1} more" if len(problems) > 1 else ""
+        raise CheckError(f"not plain SDC: {problems[0]}{more}")
+
+
+def judge_sdc(steps, mode, path):
+    judge_plain(path)
     step = step_problems(steps, "sdc")
     missing = [name for name in EXPECTED_CLOCKS[mode] if name not in step["clocks"]]
     if missing:
         raise CheckError(f"no clock {', '.join(missing)}")
+    if set(step["slack"]) != {"max", "min"}:
+        raise CheckError("the timer gave no worst slack")
     slack = ", ".join(f"worst {side} slack {value} ps" for side, value in sorted(step["slack"].items()))
-    return f"clocks {' '.join(step['clocks'])}, {slack}"
+    return f"clocks {' '.join(step['clocks'])}, {slack}", {side: float(value) for side, value in step["slack"].items()}
 
 
 def description_cells(path):
@@ -650,22 +700,24 @@ def judge_scan(steps, path):
     return f"{SCAN_CHAINS} chains of {min(flops)} to {max(flops)} flops ({sum(flops):,}), {latches} lockup latches, traced in the netlist"
 
 
-def timing_session(corner, paths, libraries, work):
-    """One timer session on the netlist with the corner's SPEF and one mode's SDC."""
-    mode = SESSION_MODES[corner]
-    chains = SCAN_CHAINS if corner == "slow" and "scan" in paths else 0
+def timing_session(mode, corner, paths, libraries, work):
+    """One timer session on the netlist with the corner's SPEF and the mode's SDC of that corner."""
+    spef = f"spef_{CORNER_NAMES[corner]}"
+    sdc = f"sdc_{mode}_{corner}"
+    chains = SCAN_CHAINS if (mode, corner) == ("func", "ss") and "scan" in paths else 0
     settings = [
         f"set ::libraries {{{' '.join(libraries)}}}",
         f"set ::netlist {{{os.path.abspath(paths['netlist'])}}}",
-        f"set ::spef {{{os.path.abspath(paths[f'spef_{corner}']) if f'spef_{corner}' in paths else ''}}}",
-        f"set ::sdc {{{os.path.abspath(paths[f'sdc_{mode}']) if f'sdc_{mode}' in paths else ''}}}",
+        f"set ::spef {{{os.path.abspath(paths[spef]) if spef in paths else ''}}}",
+        f"set ::sdc {{{os.path.abspath(paths[sdc]) if sdc in paths else ''}}}",
         f"set ::chains {chains}",
     ]
     os.makedirs(work, exist_ok=True)
-    script = os.path.join(work, f"timing_{corner}.tcl")
+    name = f"timing_{mode}_{corner}"
+    script = os.path.join(work, f"{name}.tcl")
     with open(script, "w") as handle:
         handle.write("\n".join(settings) + "\n" + TIMING_TCL)
-    status, output = run_tool(["sta", "-no_init", "-no_splash", "-exit", script], work, f"timing_{corner}")
+    status, output = run_tool(["sta", "-no_init", "-no_splash", "-exit", script], work, name)
     steps = parse_timing(output)
     netlist = steps.get("netlist")
     if netlist and netlist["errors"]:
@@ -720,11 +772,126 @@ def read_readme(path):
 
 
 # -----------------------------------------------------------------------------
+# Hand-off timing against sign-off
+# -----------------------------------------------------------------------------
+
+def signoff_slacks(path):
+    """Sign-off's worst setup and hold slack by mode and corner, in ps."""
+    try:
+        with open(path) as handle:
+            figures = json.load(handle)["figures"]
+    except (OSError, ValueError, KeyError) as error:
+        raise CheckError(f"cannot read sign-off's figures in {path}: {error}")
+    found = {}
+    for mode, corner in SESSIONS:
+        for side, check in (("max", "setup"), ("min", "hold")):
+            key = f"{check}_slack_{mode}_{corner.upper()}_ns"
+            if not isinstance(figures.get(key), (int, float)):
+                raise CheckError(f"{path} has no figure {key}")
+            found.setdefault((mode, corner), {})[side] = figures[key] * 1000.0
+    return found
+
+
+def compare_slacks(handoff, signoff, tolerance=TOLERANCE_PS):
+    """Rows of mode, corner, check, hand-off, sign-off, difference and result; a missing figure fails."""
+    rows = []
+    for mode, corner in SESSIONS:
+        for side, check in (("max", "setup"), ("min", "hold")):
+            ours = handoff.get((mode, corner), {}).get(side)
+            theirs = signoff.get((mode, corner), {}).get(side)
+            if ours is None or theirs is None:
+                rows.append((mode, corner, check, ours, theirs, None, "FAIL"))
+                continue
+            difference = ours - theirs
+            rows.append((mode, corner, check, ours, theirs, difference,
+                         "PASS" if abs(difference) <= tolerance else "FAIL"))
+    return rows
+
+
+def print_slacks(rows, tolerance=TOLERANCE_PS):
+    print(f"Worst slack of the hand-off views against sign-off (ps, at most {tolerance:g} apart)")
+    print()
+    print(f"{'mode':<6} {'corner':<6} {'check':<6} {'hand-off':>10} {'sign-off':>10} {'difference':>10}  result")
+    for mode, corner, check, ours, theirs, difference, result in rows:
+        values = [f"{value:10.3f}" if value is not None else f"{'-':>10}" for value in (ours, theirs, difference)]
+        print(f"{mode:<6} {corner.upper():<6} {check:<6} {' '.join(values)}  {result}")
+    print()
+
+
+# -----------------------------------------------------------------------------
+# Arcs on every signal port
+# -----------------------------------------------------------------------------
+
+def lef_signal_ports(text):
+    ports = re.findall(r"^\s*PIN\s+(\S+)\s*\n(?:(?!\s*END\b).*\n)*?\s*USE\s+(\w+)\s*;", text, re.M)
+    if not ports:
+        raise CheckError("no PIN with a USE in the LEF")
+    return [name for name, use in ports if use.upper() in ("SIGNAL", "CLOCK")]
+
+
+def liberty_arcs(text):
+    """{pin: [(related pin, timing type)]} of every pin group of a Liberty model."""
+    arcs = {}
+    for match in re.finditer(r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', text):
+        depth, index = 1, match.end()
+        while depth and index < len(text):
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            index += 1
+        if depth:
+            raise CheckError(f"pin {match.group(1)} is not closed")
+        body = text[match.end():index]
+        arcs[match.group(1)] = re.findall(r'related_pin\s*:\s*"?([^";\s]+)"?\s*;\s*timing_type\s*:\s*(\w+)', body)
+    if not arcs:
+        raise CheckError("no pin group in the model")
+    return arcs
+
+
+def exempt_reason(port, mode):
+    for pattern, reason in HELD[mode] + CONSTANT:
+        # Brackets in a pattern are a bus index, never a character class.
+        if re.fullmatch(re.escape(pattern).replace(r"\*", ".*").replace(r"\?", "."), port):
+            return reason
+    return None
+
+
+def port_arcs(ports, models):
+    """Ports without an arc by model, as (port, reason or None); models is {(mode, corner): arcs}."""
+    missing = {}
+    for (mode, corner), arcs in models.items():
+        timed = {pin for pin, found in arcs.items() if found} | {related for found in arcs.values() for related, _ in found}
+        missing[(mode, corner)] = [(port, exempt_reason(port, mode)) for port in ports if port not in timed]
+    return missing
+
+
+def print_port_arcs(ports, models, missing):
+    print(f"Arcs on the {len(ports)} signal ports of the abstract")
+    print()
+    failed = False
+    for (mode, corner), untimed in missing.items():
+        arcs = sum(len(found) for found in models[(mode, corner)].values())
+        bare = [port for port, reason in untimed if reason is None]
+        failed |= bool(bare)
+        print(f"{mode:<6} {corner.upper():<3} {arcs:5d} arcs, {len(ports) - len(untimed)} ports with arcs, "
+              f"{len(untimed) - len(bare)} exempt, {len(bare)} without  {'FAIL' if bare else 'PASS'}")
+        for port in bare:
+            print(f"    {port}: no arc")
+        reasons = {}
+        for port, reason in untimed:
+            if reason:
+                reasons.setdefault(reason, []).append(port)
+        for reason, names in reasons.items():
+            print(f"    {' '.join(names)}: {reason}")
+    print()
+    return not failed
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
-def check_folder(folder, selected, work, rtl=None):
-    """A row of file, size, problem and detail for each selected view."""
+def check_folder(folder, selected, work, rtl=None, slacks=None):
+    """A row of file, size, problem and detail for each selected view; slacks receives the worst slacks."""
+    slacks = {} if slacks is None else slacks
     rows = {}
     paths = {}
     netlist = None
@@ -782,23 +949,24 @@ def check_folder(folder, selected, work, rtl=None):
     if libraries:
         attempt("netlist", read_netlist, paths.get("netlist"), bits, buses, libraries["slow"], work)
 
-        models = [view for view in ("lib_slow", "lib_fast") if view in paths]
-        if models:
-            settings = "set ::models {" + " ".join(f"{view[4:]} {{{os.path.abspath(paths[view])}}}" for view in models) + "}\n"
+        # One session for each model, since the timer compares the arcs of
+        # cells of one name in several libraries and warns where they differ.
+        for view in [f"lib_{mode}_{corner}" for mode, corner in SESSIONS if f"lib_{mode}_{corner}" in paths]:
             os.makedirs(work, exist_ok=True)
-            script = os.path.join(work, "models.tcl")
+            script = os.path.join(work, f"model_{view[4:]}.tcl")
             with open(script, "w") as handle:
-                handle.write(settings + MODEL_TCL)
+                handle.write(f"set ::models {{{view[4:]} {{{os.path.abspath(paths[view])}}}}}\n" + MODEL_TCL)
             try:
-                status, output = run_tool(["sta", "-no_init", "-no_splash", "-exit", script], work, "models")
+                status, output = run_tool(["sta", "-no_init", "-no_splash", "-exit", script], work, f"model_{view[4:]}")
                 found = parse_models(output)
-                for view in models:
-                    attempt(view, judge_model, view[4:], found.get(view[4:]), paths[view], bits, buses)
+                mode, corner = view[4:].split("_")
+                attempt(view, judge_model, mode, corner, found.get(view[4:]), paths[view], bits, buses)
             except CheckError as error:
-                fail(models, str(error))
+                fail([view], str(error))
 
-        for corner, mode in SESSION_MODES.items():
-            views = [view for view in (f"spef_{corner}", f"sdc_{mode}", "scan" if corner == "slow" else None)
+        for mode, corner in SESSIONS:
+            spef, sdc = f"spef_{CORNER_NAMES[corner]}", f"sdc_{mode}_{corner}"
+            views = [view for view in (spef, sdc, "scan" if (mode, corner) == ("func", "ss") else None)
                      if view in paths]
             if not views:
                 continue
@@ -806,13 +974,16 @@ def check_folder(folder, selected, work, rtl=None):
                 fail(views, "no netlist to read it with")
                 continue
             try:
-                steps = timing_session(corner, dict(paths, netlist=netlist), libraries[corner], work)
+                steps = timing_session(mode, corner, dict(paths, netlist=netlist),
+                                       libraries[CORNER_NAMES[corner]], work)
             except CheckError as error:
                 fail(views, str(error))
                 continue
-            attempt(f"spef_{corner}", judge_spef, steps, paths.get(f"spef_{corner}"))
-            attempt(f"sdc_{mode}", judge_sdc, steps, mode)
-            if corner == "slow":
+            attempt(spef, judge_spef, steps, paths.get(spef))
+            found = attempt(sdc, judge_sdc, steps, mode, paths.get(sdc))
+            if isinstance(found, dict):
+                slacks[(mode, corner)] = found
+            if (mode, corner) == ("func", "ss"):
                 attempt("scan", judge_scan, steps, paths.get("scan"))
 
     attempt("gray", read_gray, paths.get("gray"))
@@ -828,22 +999,55 @@ def main(argv=None):
                         choices=[view for view, _ in VIEWS])
     parser.add_argument("--rtl", default=None, help="file of the top module, whose ports every view must have; "
                                                    "default: the one of design.json")
+    parser.add_argument("--signoff", default=None, help="sign-off's report.json of the same database, whose worst "
+                                                       "slacks the hand-off timing must meet")
     arguments = parser.parse_args(argv)
     folder = repository_path(arguments.handoff)
     rtl = repository_path(arguments.rtl) if arguments.rtl else None
 
-    rows = check_folder(folder, arguments.views, repository_path(arguments.work), rtl)
+    slacks = {}
+    rows = check_folder(folder, arguments.views, repository_path(arguments.work), rtl, slacks)
 
     print(f"Hand-off folder {os.path.relpath(folder, ROOT)}")
     print()
-    print(f"{'view':<10} {'file':<22} {'size':>10}  result  detail")
+    print(f"{'view':<12} {'file':<22} {'size':>10}  result  detail")
     for view, row in rows.items():
         size = human_size(row["size"]) if row["size"] is not None else "-"
         result = "FAIL" if row["problem"] else "PASS"
         detail = row["problem"] or row["detail"]
-        print(f"{view:<10} {row['file']:<22} {size:>10}  {result:<6}  {detail}")
+        print(f"{view:<12} {row['file']:<22} {size:>10}  {result:<6}  {detail}")
     failed = [view for view, row in rows.items() if row["problem"]]
     print()
+
+    # Every model beside the abstract's signal ports
+    libraries = [f"lib_{mode}_{corner}" for mode, corner in SESSIONS]
+    if "lef" in arguments.views or any(view in arguments.views for view in libraries):
+        try:
+            with open(os.path.join(folder, "dpin.lef")) as handle:
+                ports = lef_signal_ports(handle.read())
+            models = {}
+            for mode, corner in SESSIONS:
+                with open(os.path.join(folder, f"dpin_{mode}_{corner}.lib")) as handle:
+                    models[(mode, corner)] = liberty_arcs(handle.read())
+            if not print_port_arcs(ports, models, port_arcs(ports, models)):
+                failed.append("arcs")
+        except (OSError, CheckError) as error:
+            print(f"Arcs on every signal port: FAIL ({error})")
+            print()
+            failed.append("arcs")
+
+    if arguments.signoff:
+        try:
+            comparison = compare_slacks(slacks, signoff_slacks(repository_path(arguments.signoff)))
+            print(f"Sign-off figures from {arguments.signoff}")
+            print_slacks(comparison)
+            if any(row[-1] == "FAIL" for row in comparison):
+                failed.append("slack")
+        except CheckError as error:
+            print(f"Slack against sign-off: FAIL ({error})")
+            print()
+            failed.append("slack")
+
     print("check_handoff: " + (f"FAIL ({', '.join(failed)})" if failed else "PASS"))
     return 1 if failed else 0
 

@@ -17,13 +17,17 @@ sys.path.insert(0, os.path.join(ROOT, "scripts", "handoff"))
 import abstract_lef
 import check_handoff
 import liberty_supplies
+import plain_sdc
 import readme
 import scan_chains
 
 PORTS = os.path.join(CASE, "ports.sv")
 STITCHED = os.path.join(CASE, "scan_chains.json")
-COPIED = ["dpin.lef", "dpin.v", "dpin_func.sdc", "dpin_shift.sdc", "dpin_slow.spef", "dpin_fast.spef",
-          "dpin_slow.lib", "dpin_fast.lib", "dpin_gray_buses.txt"]
+COPIED = ["dpin.lef", "dpin.v", "dpin_func_ss.sdc", "dpin_func_ff.sdc", "dpin_shift_ss.sdc", "dpin_shift_ff.sdc",
+          "dpin_slow.spef", "dpin_fast.spef", "dpin_func_ss.lib", "dpin_func_ff.lib", "dpin_shift_ss.lib",
+          "dpin_shift_ff.lib", "dpin_gray_buses.txt"]
+SLACK_CASE = os.path.join(ROOT, "tests", "cases", "handoff_slack")
+ARCS_CASE = os.path.join(ROOT, "tests", "cases", "handoff_arcs")
 
 # The stand-in netlist uses cells of three libraries, which load far faster
 # than the flow's full list.
@@ -97,6 +101,7 @@ def test_good_views_pass(handoff, tmp_path, capsys):
     for view, name in check_handoff.VIEWS:
         assert any(line.startswith(view) and name in line and "  PASS  " in line for line in output.splitlines()), view
     assert "8 chains of 1 to 2 flops (9), 1 lockup latches, traced in the netlist" in output
+    assert output.count(" without  PASS") == 4
     assert "check_handoff: PASS" in output
 
 
@@ -167,6 +172,19 @@ def unknown_port(path):
     path.write_text(path.read_text() + "set_input_delay -clock core_clk 100 [get_ports axil_wvalid]\n")
 
 
+def sources_file(path):
+    path.write_text("source /opt/signoff/sdc.tcl\n" + path.read_text())
+
+
+def tcl_budget(path):
+    edit(path, "set_input_delay 450 -clock [get_clocks {core_clk_io}] [get_ports {ts_ready}]",
+         "set arrival [at_mean_arrival core_clk]\nset_input_delay {*}$arrival 450 [get_ports {ts_ready}]")
+
+
+def tcl_loop(path):
+    path.write_text(path.read_text() + "foreach bit {0 1} { set_load 10 [get_ports scan_out[$bit]] }\n")
+
+
 def no_scan_clock(path):
     path.write_text(path.read_text().replace("scan_clk", "test_clk"))
 
@@ -206,14 +224,17 @@ BAD_VIEWS = [
     ("lef",       block_supply,    "OBS on M9"),
     ("netlist",   rename_port,     "ports missing (ts_valid)"),
     ("netlist",   unknown_cell,    "Yosys cannot read it"),
-    ("lib_fast",  truncate,        "OpenSTA cannot read it"),
-    ("lib_fast",  slow_voltage,    "nom_voltage 0.63 V, the fast libraries have 0.77 V"),
-    ("lib_slow",  drop_pin,        "pins missing (test_mode)"),
+    ("lib_func_ff",  truncate,     "OpenSTA cannot read it"),
+    ("lib_shift_ff", slow_voltage, "nom_voltage 0.63 V, the fast libraries have 0.77 V"),
+    ("lib_func_ss",  drop_pin,     "pins missing (test_mode)"),
     ("spef_slow", other_design,    "*DESIGN is dpout"),
     ("spef_slow", unknown_net,     "OpenSTA: Warning"),
     ("spef_fast", truncate,        "syntax error"),
-    ("sdc_func",  unknown_port,    "port 'axil_wvalid' not found"),
-    ("sdc_shift", no_scan_clock,   "no clock scan_clk"),
+    ("sdc_func_ss",  unknown_port,  "port 'axil_wvalid' not found"),
+    ("sdc_func_ss",  sources_file,  "not plain SDC: 'source' is not an SDC command"),
+    ("sdc_func_ff",  tcl_budget,    "not plain SDC: 'set' is not an SDC command and 2 more"),
+    ("sdc_shift_ff", tcl_loop,      "not plain SDC: 'foreach' is not an SDC command"),
+    ("sdc_shift_ss", no_scan_clock, "no clock scan_clk"),
     ("scan",      swap_chains,     "chain 2 differs from the netlist"),
     ("scan",      wrong_inversion, "chain 1 differs from the netlist at cell 0"),
     ("scan",      seven_chains,    "7 chains, expected 8"),
@@ -235,9 +256,72 @@ def test_bad_view_fails(handoff, tmp_path, capsys, view, spoil, message):
 
 def test_views_without_netlist_fail(handoff, tmp_path, capsys):
     (handoff / "dpin.v").unlink()
-    status, output = check(handoff, tmp_path, capsys, "scan", "spef_slow", "sdc_func")
+    status, output = check(handoff, tmp_path, capsys, "scan", "spef_slow", "sdc_func_ss")
     assert status == 1
     assert output.count("no netlist to read it with") == 3
+
+
+# -----------------------------------------------------------------------------
+# Hand-off timing against sign-off
+# -----------------------------------------------------------------------------
+
+def read_slacks(path):
+    """Worst slacks of a hand-off run as the timer sessions give them (ps)."""
+    found = {}
+    for line in open(path):
+        if line.strip() and not line.startswith("#"):
+            mode, corner, setup, hold = line.split()
+            found[(mode, corner)] = {"max": float(setup), "min": float(hold)}
+    return found
+
+
+def test_slack_within_tolerance_passes(capsys):
+    rows = check_handoff.compare_slacks(read_slacks(os.path.join(SLACK_CASE, "handoff.txt")),
+                                        check_handoff.signoff_slacks(os.path.join(SLACK_CASE, "report.json")))
+    assert len(rows) == 8
+    assert all(row[-1] == "PASS" for row in rows)
+
+
+def test_budget_moved_by_10_ps_fails(capsys):
+    handoff = read_slacks(os.path.join(SLACK_CASE, "handoff.txt"))
+    handoff[("func", "ss")]["max"] -= 10.0
+    rows = check_handoff.compare_slacks(handoff, check_handoff.signoff_slacks(os.path.join(SLACK_CASE, "report.json")))
+    check_handoff.print_slacks(rows)
+    print(capsys.readouterr().out)
+    failed = [row for row in rows if row[-1] == "FAIL"]
+    assert [row[:3] for row in failed] == [("func", "ss", "setup")]
+    assert abs(failed[0][5] + 10.0) < 0.01
+
+
+def test_missing_slack_fails(tmp_path):
+    report = json.load(open(os.path.join(SLACK_CASE, "report.json")))
+    del report["figures"]["hold_slack_shift_FF_ns"]
+    path = tmp_path / "report.json"
+    path.write_text(json.dumps(report))
+    with pytest.raises(check_handoff.CheckError, match="no figure hold_slack_shift_FF_ns"):
+        check_handoff.signoff_slacks(str(path))
+    handoff = read_slacks(os.path.join(SLACK_CASE, "handoff.txt"))
+    del handoff[("shift", "ff")]
+    rows = check_handoff.compare_slacks(handoff, check_handoff.signoff_slacks(os.path.join(SLACK_CASE, "report.json")))
+    assert [row[-1] for row in rows if row[:2] == ("shift", "ff")] == ["FAIL", "FAIL"]
+
+
+# -----------------------------------------------------------------------------
+# Arcs on every signal port
+# -----------------------------------------------------------------------------
+
+def test_port_without_arc_fails(capsys):
+    ports = check_handoff.lef_signal_ports(open(os.path.join(ARCS_CASE, "dpin.lef")).read())
+    assert "VDD" not in ports and "ts_ready" in ports
+    arcs = check_handoff.liberty_arcs(open(os.path.join(ARCS_CASE, "dpin.lib")).read())
+    models = {session: arcs for session in check_handoff.SESSIONS}
+    missing = check_handoff.port_arcs(ports, models)
+    assert not check_handoff.print_port_arcs(ports, models, missing)
+    output = capsys.readouterr().out
+    print(output)
+    assert output.count("    ts_ready: no arc") == 4
+    assert "test_mode scan_en: held at 0 by case analysis" in output
+    assert "axil_bresp[0]: tied low in the netlist" in output
 
 
 # -----------------------------------------------------------------------------
@@ -280,6 +364,49 @@ def test_abstract_keepout_opened(tmp_path):
 
 
 def test_model_without_supply_pins_fails():
-    text = open(os.path.join(CASE, "dpin_slow.lib")).read()
+    text = open(os.path.join(CASE, "dpin_func_ss.lib")).read()
     with pytest.raises(ValueError, match="no pin VDD"):
         liberty_supplies.supply_pins(text)
+
+
+def test_repeated_arcs_taken_out():
+    text = open(os.path.join(CASE, "dpin_func_ss.lib")).read()
+    timing = text[text.index("      timing() {", text.index('pin("ts_valid")')):text.index('pin("test_mode")')]
+    timing = timing[:timing.rindex("    }")]
+    doubled = text.replace(timing, timing + timing, 1)
+    cleaned, removed = liberty_supplies.distinct_arcs(doubled)
+    assert removed == 1 and cleaned == text
+
+
+def test_plain_sdc_written_from_session(tmp_path):
+    raw = tmp_path / "raw.sdc"
+    raw.write_text(
+        "current_design dpin\n"
+        "create_clock -name core_clk -period 1000.000000 [get_ports {core_clk}]\n"
+        "set_clock_uncertainty -setup 30.000000 core_clk\n"
+        "set_case_analysis 0 [get_ports {test_mode}]\n"
+        "set_input_delay 450.000000 -clock [get_clocks {core_clk}] -max -add_delay "
+        "-reference_pin [get_pins {u_reg/CLK}] [get_ports {ts_ready}]\n"
+        "set_false_path -hold\\\n    -from [get_clocks {core_clk}]\\\n    -to [get_clocks {rx_clk0}]\n"
+        "set_max_transition -clock_path 60.000000 [get_clocks {core_clk}]\n")
+    arrivals = tmp_path / "arrivals.txt"
+    arrivals.write_text("core_clk u_reg/CLK 270.466 317.025 1000.000 0.000 500.000\n")
+    source = tmp_path / "func.sdc"
+    source.write_text("# Functional mode releases the test controls.\nset_case_analysis 0 [get_ports test_mode]\n\n"
+                      "# The lane clock has no fixed phase to core_clk.\n"
+                      "set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]\n")
+    out = tmp_path / "dpin_func_ss.sdc"
+    assert plain_sdc.main(["--raw", str(raw), "--arrivals", str(arrivals), "--source", str(source),
+                           "--mode", "func", "--corner", "ss", "--out", str(out)]) == 0
+    text = out.read_text()
+    assert "set_clock_latency -max 317.025 [get_clocks {core_clk_io}]" in text
+    assert "set_input_delay 450 -clock [get_clocks {core_clk_io}] -max -add_delay [get_ports {ts_ready}]" in text
+    assert "-from [get_clocks {core_clk core_clk_io}]" in text
+    assert "# The lane clock has no fixed phase to core_clk." in text
+    assert "set_max_transition -clock_path 60 [get_clocks {core_clk}]" in text
+    assert "reference_pin" not in text and not plain_sdc.plain_problems(text)
+
+    # An exception without a written reason stops the writer.
+    source.write_text("set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]\n")
+    assert plain_sdc.main(["--raw", str(raw), "--arrivals", str(arrivals), "--source", str(source),
+                           "--mode", "func", "--corner", "ss", "--out", str(tmp_path / "bad.sdc")]) == 1

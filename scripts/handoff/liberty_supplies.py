@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# liberty_supplies.py    Supply pins of the dpin timing model
+# liberty_supplies.py    Supply pins and distinct arcs of a dpin model
 # -----------------------------------------------------------------------------
 
 import argparse
@@ -35,6 +35,56 @@ def supply_pins(text):
     return text[:voltage.end()] + "\n" + maps + text[voltage.end():]
 
 
+def group_end(text, start):
+    """The index just past the brace group that opens at or after start."""
+    index = text.index("{", start) + 1
+    depth = 1
+    while depth:
+        if index >= len(text):
+            raise ValueError("a group is not closed")
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        index += 1
+    return index
+
+
+def distinct_arcs(text):
+    """The model with repeated timing groups of a pin taken out, and their count.
+
+    A divided clock that also has the clock port as a source gives the port's
+    own registers a second, equal arc to that port.
+    """
+    pieces = []
+    removed = 0
+    position = 0
+    for match in re.finditer(r'^\s*pin\("[^"]+"\)\s*\{', text, re.M):
+        if match.start() < position:
+            continue
+        end = group_end(text, match.start())
+        body = text[match.start():end]
+        seen = set()
+        kept = []
+        cursor = 0
+        for timing in re.finditer(r"^\s*timing\(\)\s*\{", body, re.M):
+            if timing.start() < cursor:
+                continue
+            stop = group_end(body, timing.start())
+            if body[stop:stop + 1] == "\n":
+                stop += 1
+            block = body[timing.start():stop]
+            kept.append(body[cursor:timing.start()])
+            if block in seen:
+                removed += 1
+            else:
+                seen.add(block)
+                kept.append(block)
+            cursor = stop
+        kept.append(body[cursor:])
+        pieces += [text[position:match.start()], "".join(kept)]
+        position = end
+    pieces.append(text[position:])
+    return "".join(pieces), removed
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Supply pins of a timing model as pg_pin groups")
     parser.add_argument("liberty")
@@ -42,13 +92,13 @@ def main(argv=None):
 
     try:
         with open(arguments.liberty) as handle:
-            text = supply_pins(handle.read())
+            text, removed = distinct_arcs(supply_pins(handle.read()))
     except (OSError, ValueError) as error:
         print(f"liberty_supplies: FAIL ({error})")
         return 1
     with open(arguments.liberty, "w") as handle:
         handle.write(text)
-    print(f"liberty_supplies: VDD and VSS are pg_pin groups in {arguments.liberty}")
+    print(f"liberty_supplies: VDD and VSS are pg_pin groups in {arguments.liberty}, {removed} repeated arcs taken out")
     return 0
 
 

@@ -13,24 +13,21 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 from check_handoff import VIEWS, human_size
 from check_clocks import ROOT
 
-HEADER = """\
-# dpin_func.sdc and dpin_shift.sdc source /opt/signoff/sdc.tcl, which is
-# installed with the sign-off tool and is not part of this folder. It
-# provides at_mean_arrival, which sets the port budgets against the mean
-# clock arrival of the built tree when ::clock_tree_built is 1.
-"""
-
 TITLES = {
     "gds":       "Layout",
     "lef":       "Abstract",
     "netlist":   "Scan-inserted netlist",
     "scan":      "Scan chain description",
-    "sdc_func":  "Constraints, func mode",
-    "sdc_shift": "Constraints, shift mode",
+    "sdc_func_ss":  "Constraints, func mode, SS",
+    "sdc_func_ff":  "Constraints, func mode, FF",
+    "sdc_shift_ss": "Constraints, shift mode, SS",
+    "sdc_shift_ff": "Constraints, shift mode, FF",
     "spef_slow": "Parasitics, slow corner",
     "spef_fast": "Parasitics, fast corner",
-    "lib_slow":  "Timing model, SS, func mode",
-    "lib_fast":  "Timing model, FF, func mode",
+    "lib_func_ss":  "Timing model, func mode, SS",
+    "lib_func_ff":  "Timing model, func mode, FF",
+    "lib_shift_ss": "Timing model, shift mode, SS",
+    "lib_shift_ff": "Timing model, shift mode, FF",
     "gray":      "Gray pointer bus report",
 }
 
@@ -51,14 +48,32 @@ which is left open for the router's process monitor and thermal sensor, and
 M8 over the whole outline, since the block's M8 and M9 mesh passes over the
 keep-out. M9 is open apart from the VDD and VSS straps.
 
+The constraints are plain SDC in ps and fF, one file for each mode and
+corner, written from the constraints as sign-off reads them on this layout.
+Every value is resolved and no file is sourced. The port budgets count from
+the mean clock arrival at the block's registers, which differs between the
+corners. Each file therefore creates a virtual clock for each clock that
+the budgets use (core_clk_io, axil_clk_io, scan_clk_io), with that corner's
+early and late arrival as its latency, and the port delays refer to it. A
+file holds for its own corner only. Output paths lose the clock
+reconvergence credit between the launching register and the register that
+the budget was measured at, so their slack reads lower than sign-off's.
+
 Each timing model was written in a session with only its own corner's
-libraries loaded. The func constraints were read without set_driving_cell,
-because the model generator would add the clock port's driver to every arc,
-so the arcs hold for an ideal input edge and index the output load only.
-The AXI4-Lite ports have no arcs, because axil_clk is generated inside the
-block and the generator makes arcs only to clocks defined on ports. Their
-budgets are in the SDC. Ports that func mode holds constant (scan_en,
-test_mode, scan_out) and outputs tied off in the netlist have no arcs either.
+libraries loaded, from the mode's constraints without set_driving_cell,
+because the model generator would add the clock port's driver to every arc.
+The arcs hold for an ideal input edge and index the output load only. The
+AXI4-Lite ports are related to core_clk: their arcs count from the core_clk
+edge that starts the axil_clk edge, through the divider and the axil_clk
+tree, so the top must time them over two core_clk cycles in the phase that
+clk_div_align sets. Ports that a mode holds constant, outputs tied off in
+the netlist and unconnected inputs have no arcs.
+
+The kit's clock gate cells carry a when condition that OpenSTA reads as a
+closed gate where case analysis holds the enable at 1. The models and the
+timing checks of this folder were made with copies of the flow's
+libraries without it, as sign-off does. A top that reads the stock
+libraries leaves the registers behind the gates untimed in shift mode.
 
 The Gray bus report is scripts/check_gray.py on this folder's SPEF. The SRAM
 macros have typical views only, so timing through them is an estimate in
@@ -83,7 +98,7 @@ def main(argv=None):
         return 1
     changed = " (with uncommitted changes)" if git("status", "--porcelain", "--untracked-files=no") else ""
 
-    lines = [HEADER, "dpin hand-off views", "===================", ""]
+    lines = ["dpin hand-off views", "===================", ""]
     lines.append(f"Source      {os.path.join(arguments.results, '6_final.odb')}")
     lines.append(f"Commit      {commit}{changed}")
     pending = os.path.join(ROOT, "signoff", "pending")

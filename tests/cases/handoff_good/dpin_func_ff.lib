@@ -1,7 +1,7 @@
 /* ---------------------------------------------------------------------------
-   dpin_fast.lib    Timing model of the stand-in block, fast corner
+   dpin_func_ff.lib    Timing model of the stand-in block, fast corner
    --------------------------------------------------------------------------- */
-library (dpin_fast) {
+library (dpin_func_ff) {
   delay_model : table_lookup;
   capacitive_load_unit (1,fF);
   time_unit : "1ps";
@@ -326,34 +326,194 @@ library (dpin_fast) {
       pin("scan_in[7]") {
         direction : input;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {
+            values("-18.000");
+          }
+          fall_constraint(scalar) {
+            values("-18.000");
+          }
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+          rise_constraint(scalar) {
+            values("30.000");
+          }
+          fall_constraint(scalar) {
+            values("30.000");
+          }
+        }
       }
       pin("scan_in[6]") {
         direction : input;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {
+            values("-18.000");
+          }
+          fall_constraint(scalar) {
+            values("-18.000");
+          }
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+          rise_constraint(scalar) {
+            values("30.000");
+          }
+          fall_constraint(scalar) {
+            values("30.000");
+          }
+        }
       }
       pin("scan_in[5]") {
         direction : input;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {
+            values("-18.000");
+          }
+          fall_constraint(scalar) {
+            values("-18.000");
+          }
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+          rise_constraint(scalar) {
+            values("30.000");
+          }
+          fall_constraint(scalar) {
+            values("30.000");
+          }
+        }
       }
       pin("scan_in[4]") {
         direction : input;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {
+            values("-18.000");
+          }
+          fall_constraint(scalar) {
+            values("-18.000");
+          }
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+          rise_constraint(scalar) {
+            values("30.000");
+          }
+          fall_constraint(scalar) {
+            values("30.000");
+          }
+        }
       }
       pin("scan_in[3]") {
         direction : input;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {
+            values("-18.000");
+          }
+          fall_constraint(scalar) {
+            values("-18.000");
+          }
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+          rise_constraint(scalar) {
+            values("30.000");
+          }
+          fall_constraint(scalar) {
+            values("30.000");
+          }
+        }
       }
       pin("scan_in[2]") {
         direction : input;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {
+            values("-18.000");
+          }
+          fall_constraint(scalar) {
+            values("-18.000");
+          }
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+          rise_constraint(scalar) {
+            values("30.000");
+          }
+          fall_constraint(scalar) {
+            values("30.000");
+          }
+        }
       }
       pin("scan_in[1]") {
         direction : input;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {
+            values("-18.000");
+          }
+          fall_constraint(scalar) {
+            values("-18.000");
+          }
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+          rise_constraint(scalar) {
+            values("30.000");
+          }
+          fall_constraint(scalar) {
+            values("30.000");
+          }
+        }
       }
       pin("scan_in[0]") {
         direction : input;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {
+            values("-18.000");
+          }
+          fall_constraint(scalar) {
+            values("-18.000");
+          }
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+          rise_constraint(scalar) {
+            values("30.000");
+          }
+          fall_constraint(scalar) {
+            values("30.000");
+          }
+        }
       }
     }
     bus("scan_out") {

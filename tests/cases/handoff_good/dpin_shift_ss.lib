@@ -1,7 +1,7 @@
 /* ---------------------------------------------------------------------------
-   dpin_slow.lib    Timing model of the stand-in block, slow corner
+   dpin_shift_ss.lib    Shift mode model of the stand-in block, slow corner
    --------------------------------------------------------------------------- */
-library (dpin_slow) {
+library (dpin_shift_ss) {
   delay_model : table_lookup;
   capacitive_load_unit (1,fF);
   time_unit : "1ps";
@@ -93,23 +93,23 @@ library (dpin_slow) {
       direction : input;
       capacitance : 0.5;
       timing() {
-        related_pin : "rx_clk0";
+        related_pin : "core_clk";
         timing_type : setup_rising;
         rise_constraint(scalar) {
-          values("-40.000");
+          values("-30.000");
         }
         fall_constraint(scalar) {
-          values("-40.000");
+          values("-30.000");
         }
       }
       timing() {
-        related_pin : "rx_clk0";
+        related_pin : "core_clk";
         timing_type : hold_rising;
         rise_constraint(scalar) {
-          values("60.000");
+          values("50.000");
         }
         fall_constraint(scalar) {
-          values("60.000");
+          values("50.000");
         }
       }
     }
@@ -142,23 +142,23 @@ library (dpin_slow) {
       direction : input;
       capacitance : 0.5;
       timing() {
-        related_pin : "rx_clk1";
+        related_pin : "core_clk";
         timing_type : setup_rising;
         rise_constraint(scalar) {
-          values("-40.000");
+          values("-30.000");
         }
         fall_constraint(scalar) {
-          values("-40.000");
+          values("-30.000");
         }
       }
       timing() {
-        related_pin : "rx_clk1";
+        related_pin : "core_clk";
         timing_type : hold_rising;
         rise_constraint(scalar) {
-          values("60.000");
+          values("50.000");
         }
         fall_constraint(scalar) {
-          values("60.000");
+          values("50.000");
         }
       }
     }
@@ -191,23 +191,23 @@ library (dpin_slow) {
       direction : input;
       capacitance : 0.5;
       timing() {
-        related_pin : "rx_clk2";
+        related_pin : "core_clk";
         timing_type : setup_rising;
         rise_constraint(scalar) {
-          values("-40.000");
+          values("-30.000");
         }
         fall_constraint(scalar) {
-          values("-40.000");
+          values("-30.000");
         }
       }
       timing() {
-        related_pin : "rx_clk2";
+        related_pin : "core_clk";
         timing_type : hold_rising;
         rise_constraint(scalar) {
-          values("60.000");
+          values("50.000");
         }
         fall_constraint(scalar) {
-          values("60.000");
+          values("50.000");
         }
       }
     }
@@ -240,23 +240,23 @@ library (dpin_slow) {
       direction : input;
       capacitance : 0.5;
       timing() {
-        related_pin : "rx_clk3";
+        related_pin : "core_clk";
         timing_type : setup_rising;
         rise_constraint(scalar) {
-          values("-40.000");
+          values("-30.000");
         }
         fall_constraint(scalar) {
-          values("-40.000");
+          values("-30.000");
         }
       }
       timing() {
-        related_pin : "rx_clk3";
+        related_pin : "core_clk";
         timing_type : hold_rising;
         rise_constraint(scalar) {
-          values("60.000");
+          values("50.000");
         }
         fall_constraint(scalar) {
-          values("60.000");
+          values("50.000");
         }
       }
     }
@@ -326,34 +326,194 @@ library (dpin_slow) {
       pin("scan_in[7]") {
         direction : input;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {
+            values("-30.000");
+          }
+          fall_constraint(scalar) {
+            values("-30.000");
+          }
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+          rise_constraint(scalar) {
+            values("50.000");
+          }
+          fall_constraint(scalar) {
+            values("50.000");
+          }
+        }
       }
       pin("scan_in[6]") {
         direction : input;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {
+            values("-30.000");
+          }
+          fall_constraint(scalar) {
+            values("-30.000");
+          }
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+          rise_constraint(scalar) {
+            values("50.000");
+          }
+          fall_constraint(scalar) {
+            values("50.000");
+          }
+        }
       }
       pin("scan_in[5]") {
         direction : input;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {
+            values("-30.000");
+          }
+          fall_constraint(scalar) {
+            values("-30.000");
+          }
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+          rise_constraint(scalar) {
+            values("50.000");
+          }
+          fall_constraint(scalar) {
+            values("50.000");
+          }
+        }
       }
       pin("scan_in[4]") {
         direction : input;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {
+            values("-30.000");
+          }
+          fall_constraint(scalar) {
+            values("-30.000");
+          }
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+          rise_constraint(scalar) {
+            values("50.000");
+          }
+          fall_constraint(scalar) {
+            values("50.000");
+          }
+        }
       }
       pin("scan_in[3]") {
         direction : input;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {
+            values("-30.000");
+          }
+          fall_constraint(scalar) {
+            values("-30.000");
+          }
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+          rise_constraint(scalar) {
+            values("50.000");
+          }
+          fall_constraint(scalar) {
+            values("50.000");
+          }
+        }
       }
       pin("scan_in[2]") {
         direction : input;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {
+            values("-30.000");
+          }
+          fall_constraint(scalar) {
+            values("-30.000");
+          }
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+          rise_constraint(scalar) {
+            values("50.000");
+          }
+          fall_constraint(scalar) {
+            values("50.000");
+          }
+        }
       }
       pin("scan_in[1]") {
         direction : input;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {
+            values("-30.000");
+          }
+          fall_constraint(scalar) {
+            values("-30.000");
+          }
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+          rise_constraint(scalar) {
+            values("50.000");
+          }
+          fall_constraint(scalar) {
+            values("50.000");
+          }
+        }
       }
       pin("scan_in[0]") {
         direction : input;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {
+            values("-30.000");
+          }
+          fall_constraint(scalar) {
+            values("-30.000");
+          }
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+          rise_constraint(scalar) {
+            values("50.000");
+          }
+          fall_constraint(scalar) {
+            values("50.000");
+          }
+        }
       }
     }
     bus("scan_out") {
@@ -362,34 +522,162 @@ library (dpin_slow) {
       pin("scan_out[7]") {
         direction : output;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : rising_edge;
+          cell_rise(scalar) {
+            values("250.000");
+          }
+          cell_fall(scalar) {
+            values("250.000");
+          }
+          rise_transition(scalar) {
+            values("20.000");
+          }
+          fall_transition(scalar) {
+            values("20.000");
+          }
+        }
       }
       pin("scan_out[6]") {
         direction : output;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : rising_edge;
+          cell_rise(scalar) {
+            values("250.000");
+          }
+          cell_fall(scalar) {
+            values("250.000");
+          }
+          rise_transition(scalar) {
+            values("20.000");
+          }
+          fall_transition(scalar) {
+            values("20.000");
+          }
+        }
       }
       pin("scan_out[5]") {
         direction : output;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : rising_edge;
+          cell_rise(scalar) {
+            values("250.000");
+          }
+          cell_fall(scalar) {
+            values("250.000");
+          }
+          rise_transition(scalar) {
+            values("20.000");
+          }
+          fall_transition(scalar) {
+            values("20.000");
+          }
+        }
       }
       pin("scan_out[4]") {
         direction : output;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : rising_edge;
+          cell_rise(scalar) {
+            values("250.000");
+          }
+          cell_fall(scalar) {
+            values("250.000");
+          }
+          rise_transition(scalar) {
+            values("20.000");
+          }
+          fall_transition(scalar) {
+            values("20.000");
+          }
+        }
       }
       pin("scan_out[3]") {
         direction : output;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : rising_edge;
+          cell_rise(scalar) {
+            values("250.000");
+          }
+          cell_fall(scalar) {
+            values("250.000");
+          }
+          rise_transition(scalar) {
+            values("20.000");
+          }
+          fall_transition(scalar) {
+            values("20.000");
+          }
+        }
       }
       pin("scan_out[2]") {
         direction : output;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : rising_edge;
+          cell_rise(scalar) {
+            values("250.000");
+          }
+          cell_fall(scalar) {
+            values("250.000");
+          }
+          rise_transition(scalar) {
+            values("20.000");
+          }
+          fall_transition(scalar) {
+            values("20.000");
+          }
+        }
       }
       pin("scan_out[1]") {
         direction : output;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : rising_edge;
+          cell_rise(scalar) {
+            values("250.000");
+          }
+          cell_fall(scalar) {
+            values("250.000");
+          }
+          rise_transition(scalar) {
+            values("20.000");
+          }
+          fall_transition(scalar) {
+            values("20.000");
+          }
+        }
       }
       pin("scan_out[0]") {
         direction : output;
         capacitance : 0.5;
+        timing() {
+          related_pin : "core_clk";
+          timing_type : rising_edge;
+          cell_rise(scalar) {
+            values("250.000");
+          }
+          cell_fall(scalar) {
+            values("250.000");
+          }
+          rise_transition(scalar) {
+            values("20.000");
+          }
+          fall_transition(scalar) {
+            values("20.000");
+          }
+        }
       }
     }
   }
