@@ -28,9 +28,9 @@ Input              Source                 Requirement
 
 The block divides ``core_clk`` by two and takes the phase from
 ``clk_div_align``, so its axil_clk matches the fabric's clock at the AXI
-ports. In the top's constraints axil_clk is the generated clock on the output
-of the block's clock buffer (``dpin_clock_buffer``), core_clk divided by two.
-Both instances can take ``clk_div_align`` from one flop. The lane clocks are
+ports. The timing models relate the AXI ports to the ``core_clk`` pin, and
+section 5.3 gives the constraint that times them at the top. Both instances
+can take ``clk_div_align`` from one flop. The lane clocks are
 asynchronous to the core clock and to each other, and the block's own
 synchronizers take every crossing.
 
@@ -126,23 +126,174 @@ block's static drop was analysed with the supply fed at these straps.
 5. Hand-off views
 =================
 
-The Makefile builds the hand-off views from the checkout, as listed below.
+``make handoff`` builds the hand-off views from the checkout and the routed
+database, as listed below. A build from another database names it in
+``HANDOFF_RESULTS``.
 
-=====================  ========================================================
-View                   Content
-=====================  ========================================================
-GDS                    Routed layout of the block
-LEF                    Abstract with pins and obstructions
-Liberty                Timing model of the block at the sign-off corners
-Netlist                Scan-inserted gate-level netlist
-SPEF                   Extracted parasitics of the routed block
-SDC                    Constraints of each mode, ``func`` and ``shift``
-Gray bus report        Bit-to-bit skew and maximum delay of each of the eight
-                       Gray pointer buses against 200 ps and 800 ps
-=====================  ========================================================
+=====================  =========================================  ========================================
+View                   Files                                      Content
+=====================  =========================================  ========================================
+GDS                    ``dpin.gds``                               Routed layout of the block
+LEF                    ``dpin.lef``                               Abstract with pins and obstructions
+Netlist                ``dpin.v``                                 Scan-inserted gate-level netlist
+Scan chains            ``dpin_scan_chains.json``                  Chains traced in the netlist
+SPEF                   ``dpin_slow.spef``, ``dpin_fast.spef``     Extracted parasitics (one RC set)
+SDC                    ``dpin_MODE_CORNER.sdc``                   Plain constraints of ``func`` and
+                                                                  ``shift`` at SS and FF
+Liberty                ``dpin_MODE_CORNER.lib``                   Timing models of ``func`` and
+                                                                  ``shift`` at SS and FF
+Gray bus report        ``dpin_gray_buses.txt``                    Bit-to-bit skew and maximum delay of the
+                                                                  eight Gray pointer buses
+=====================  =========================================  ========================================
 
 The SRAM macros have typical views only, so the timing of paths through
 them, and figures in these views that rest on them, are estimates.
+
+5.1 Constraints
+---------------
+
+Each hand-off SDC is plain SDC in ps and fF. It sources no file, holds no
+Tcl beyond SDC commands and names no variable, so a timer reads it without
+the sign-off tool or the build tree. It is written by
+``scripts/handoff/plain_sdc.tcl`` and ``plain_sdc.py`` from the project's
+constraints as sign-off reads them on the routed block, in one session per
+mode and corner with only that corner's libraries. Every exception keeps
+the reason written above it in the project's constraints, and a line that
+the project adds there, such as a clock-path transition limit, is carried
+over.
+
+The port budgets count from the mean clock arrival at the block's
+registers, and that arrival differs between the corners. In the project's
+constraints each budget refers to the register nearest the mean
+(``-reference_pin``). In the hand-off SDC each clock that a budget uses has
+a virtual twin (``core_clk_io``, ``axil_clk_io``, ``scan_clk_io``) with the
+same period, waveform and uncertainty, whose latency is the early and late
+arrival at that register, and the port delays refer to the twin. Exceptions
+that name a clock also name its twin. One file therefore serves one corner
+only, and a run of the top at SS reads ``dpin_func_ss.sdc`` and
+``dpin_shift_ss.sdc``. The latencies of the release database are given in
+the following table (hand-off build of commit 2e00b51 on the run 09
+database).
+
+=============  ======================  ======================
+Clock          SS early / late (ps)    FF early / late (ps)
+=============  ======================  ======================
+core_clk_io    270.466 / 317.025       168.643 / 195.695
+axil_clk_io    287.321 / 337.334       151.693 / 176.401
+scan_clk_io    270.769 / 317.088       167.886 / 194.857
+=============  ======================  ======================
+
+A timer that reads these files must use on-chip variation, which each file
+sets, and propagated clocks, which each file sets on the block's own
+clocks. Sign-off also enables the recovery, removal and clock gating
+checks, which are settings of the timer and not of the SDC.
+
+Input paths are timed exactly as sign-off times them. Output paths lose the
+clock reconvergence credit between the launching register and the register
+that the budget refers to, since a virtual clock shares no tree with the
+block. Their slack therefore reads lower than sign-off's by that credit
+(46.6 ps on ``ts_data[123]`` at SS in a session of this build, 276.4 ps
+against sign-off's 322.9 ps), which is on the safe side.
+
+``make handoff`` times ``dpin.v`` with the SPEF and these files in OpenSTA,
+one session per mode and corner, and fails where a worst setup or hold
+slack differs from sign-off's figure of the same database by more than
+2 ps, or where a hand-off SDC sources a file or holds Tcl. The release
+database gave the following figures (sign-off run 09, hand-off build of
+commit 2e00b51).
+
+======  ======  =====  =============  =============
+Mode    Corner  Check  Hand-off (ps)  Sign-off (ps)
+======  ======  =====  =============  =============
+func    SS      setup  15.183         15.183
+func    SS      hold   20.263         20.263
+func    FF      setup  245.650        245.650
+func    FF      hold   1.864          1.864
+shift   SS      setup  4639.299       4639.299
+shift   SS      hold   10.782         10.782
+shift   FF      setup  4747.659       4747.659
+shift   FF      hold   1.864          1.864
+======  ======  =====  =============  =============
+
+5.2 Libraries
+-------------
+
+The kit's clock gate cells (ICG) carry a ``when`` condition on the clock arc
+of an open gate. OpenSTA reads it as a closed gate where case analysis
+holds the enable at 1, so in shift mode, where ``scan_en`` forces every gate
+on, it leaves the registers behind the gates untimed. Sign-off times with
+copies of the libraries without that condition, and ``make handoff`` makes
+the same copies (``scripts/handoff/gate_libraries.py``) for the models and
+for its own timing. A top that times shift mode must do the same. With the
+stock libraries the shift-mode models of this block lose the arcs of four
+scan inputs and four scan outputs.
+
+5.3 Timing models
+-----------------
+
+Each model is written by OpenSTA's ``write_timing_model`` in a session of
+its own, with only its corner's libraries, from the mode's constraints
+without ``set_driving_cell``, so its arcs hold for an ideal input edge and
+index the output load only. The models of the release database are listed
+below.
+
+=====================  ======  ======  ======  ========  ===========
+Model                  Pins    Setup   Hold    Clock to  Without arc
+                                               output
+=====================  ======  ======  ======  ========  ===========
+``dpin_func_ss.lib``   406     217     203     172       20
+``dpin_func_ff.lib``   406     217     203     172       20
+``dpin_shift_ss.lib``  406     209     209     180       16
+``dpin_shift_ff.lib``  406     209     209     180       16
+=====================  ======  ======  ======  ========  ===========
+
+The model generator relates a port only to a clock defined on a port, and
+axil_clk is generated inside the block. For the models the generated clock
+therefore also takes the ``core_clk`` pin as a source. The AXI registers
+are still reached only through the divider and the axil_clk tree, so each
+AXI arc counts from the ``core_clk`` edge that starts the axil_clk edge,
+with the divider's delay included, and is as exact as the block's own
+timing of that path. The other clocks' arcs are unchanged, and repeated
+arcs that the second source gives the core_clk registers are removed.
+
+axil_clk rises on one ``core_clk`` edge in two, the one that
+``clk_div_align`` selects in phase with the fabric's clock. At the top the
+AXI ports must therefore be timed over two core_clk cycles, with hold
+checked at the edge of the launch, as below (one instance shown; the
+fabric's 500 MHz clock is ``fabric_clk``).
+
+.. code-block:: tcl
+
+   # The block captures the fabric's data on the core_clk edge that starts
+   # its axil_clk edge, one core_clk edge in two in phase with fabric_clk.
+   set_multicycle_path 2 -setup -end -from [get_clocks fabric_clk] -to [get_pins u_dpin0/axil_*]
+   set_multicycle_path 1 -hold  -end -from [get_clocks fabric_clk] -to [get_pins u_dpin0/axil_*]
+
+   # The block launches its AXI outputs on the same edges only.
+   set_multicycle_path 2 -setup -start -from [get_clocks core_clk] \
+       -through [get_pins u_dpin0/axil_*] -to [get_clocks fabric_clk]
+   set_multicycle_path 1 -hold  -start -from [get_clocks core_clk] \
+       -through [get_pins u_dpin0/axil_*] -to [get_clocks fabric_clk]
+
+These exceptions hold only while ``clk_div_align`` is driven as section 2
+requires.
+
+Every signal port of the abstract has an arc in each model, except the
+ports in the following table, which ``make handoff`` names with the same
+reasons and fails on any other.
+
+====================================  ======  ===============================================
+Ports                                 Models  Reason
+====================================  ======  ===============================================
+``test_mode``, ``scan_en``            all     Held by case analysis (0 in func, 1 in shift)
+``scan_out[7:0]``                     func    Forced low through an AND with ``scan_en``
+``rx_clk0`` to ``rx_clk3``            shift   Deselected at the lane clock muxes, which put
+                                              scan_clk on the lane trees
+``axil_bresp``, ``axil_rresp``        all     Tied low, every response is OKAY
+``ts_bytes[1:0]``                     all     Tied low, ts_bytes counts four-byte slot words
+``axil_araddr[1:0]``,                 all     Not connected, the registers are decoded from
+``axil_awaddr[1:0]``                          word addresses
+====================================  ======  ===============================================
 
 6. Scan
 =======

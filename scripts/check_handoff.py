@@ -893,11 +893,14 @@ def check_folder(folder, selected, work, rtl=None, slacks=None):
     """A row of file, size, problem and detail for each selected view; slacks receives the worst slacks."""
     slacks = {} if slacks is None else slacks
     rows = {}
+    available = {}
     paths = {}
     netlist = None
     for view, name in VIEWS:
         path = os.path.join(folder, name)
         size = os.path.getsize(path) if os.path.isfile(path) else None
+        if size:
+            available[view] = path
         if view == "netlist" and size:
             netlist = path
         if view not in selected:
@@ -974,14 +977,16 @@ def check_folder(folder, selected, work, rtl=None, slacks=None):
                 fail(views, "no netlist to read it with")
                 continue
             try:
-                steps = timing_session(mode, corner, dict(paths, netlist=netlist),
+                # The corner's SPEF is read even where only the SDC is checked,
+                # since the slack against sign-off holds for the extracted layout.
+                steps = timing_session(mode, corner, {**available, **paths, "netlist": netlist},
                                        libraries[CORNER_NAMES[corner]], work)
             except CheckError as error:
                 fail(views, str(error))
                 continue
             attempt(spef, judge_spef, steps, paths.get(spef))
             found = attempt(sdc, judge_sdc, steps, mode, paths.get(sdc))
-            if isinstance(found, dict):
+            if isinstance(found, dict) and "spef" in steps:
                 slacks[(mode, corner)] = found
             if (mode, corner) == ("func", "ss"):
                 attempt("scan", judge_scan, steps, paths.get("scan"))

@@ -141,9 +141,10 @@ def features(statement, variables=None):
                 continue
             name = re.sub(r"\$\w+$", "", name)
             name = re.sub(r"\[[\w*]*\]$", "", name)
-            name = re.sub(r"[\d*]+$", "", name)
+            name = re.sub(r"[\d*]+$", "", name.split("/")[-1] if "/" in name and option == "" else name)
             if name:
                 found.add(f"{option} {name}")
+                found.add(name)
     return found
 
 
@@ -153,8 +154,13 @@ def source_reasons(path):
         found = statements(handle.read())
     variables = {}
     reasons = []
+    previous = (None, [])
     for statement, comment in found:
         parts = words(statement)
+        # A command right below another of its kind shares that one's comment.
+        if not comment and parts[0] == previous[0]:
+            comment = previous[1]
+        previous = (parts[0], comment)
         if parts[0] == "set" and len(parts) >= 3:
             variables[parts[1]] = " ".join(parts[2:])
         elif parts[0] in EXPLAINED or parts[0] == "set_timing_derate":
@@ -165,14 +171,16 @@ def source_reasons(path):
 def reason_for(statement, reasons):
     command = words(statement)[0]
     mine = features(statement)
-    best, order, score = None, 0, 0.0
+    best, order, score = None, 0, (0.0, 0.0)
     for other, theirs, comment, place in reasons:
         if other != command or not comment:
             continue
-        overlap = len(mine & theirs) / max(1, len(mine | theirs))
+        # A written command is mostly one object of its source command, so
+        # the share of its own words found there counts first.
+        overlap = (len(mine & theirs) / max(1, len(mine)), len(mine & theirs) / max(1, len(mine | theirs)))
         if overlap > score:
             best, order, score = comment, place, overlap
-    return (best, order) if score >= 0.5 else (None, len(reasons))
+    return (best, order) if score[0] >= 0.5 else (None, len(reasons))
 
 
 # -----------------------------------------------------------------------------
