@@ -172,7 +172,7 @@ arrival at that register, and the port delays refer to the twin. Exceptions
 that name a clock also name its twin. One file therefore serves one corner
 only, and a run of the top at SS reads ``dpin_func_ss.sdc`` and
 ``dpin_shift_ss.sdc``. The latencies of the release database are given in
-the following table (hand-off build of commit 2e00b51 on the run 09
+the following table (hand-off build of commit 16411e0 on the run 09
 database).
 
 =============  ======================  ======================
@@ -200,7 +200,7 @@ one session per mode and corner, and fails where a worst setup or hold
 slack differs from sign-off's figure of the same database by more than
 2 ps, or where a hand-off SDC sources a file or holds Tcl. The release
 database gave the following figures (sign-off run 09, hand-off build of
-commit 2e00b51).
+commit 16411e0).
 
 ======  ======  =====  =============  =============
 Mode    Corner  Check  Hand-off (ps)  Sign-off (ps)
