@@ -30,6 +30,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 set_load 10 [all_outputs]
 
+# Sign-off holds clock pins to 60 ps at the typical corner. The same limit on
+# every clock-path pin at every corner makes the slow corner bind.
+set_max_transition -clock_path 60 [all_clocks]
+
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 

@@ -389,7 +389,9 @@ the pass in progress (section 6.3).
 An EB that is full drops the lane's 64-bit word and counts once in
 EB_OVERFLOWS. The lane's bit stream then slips by 64 bits, so its following
 headers fail and the lane loses lock and aligns again. An EB never fills in
-normal operation (section 10.3).
+normal operation (section 10.3). The count crosses into core_clk through a
+toggle synchronizer, so it is exact only while core_clk runs. Overflows
+while core_clk is stopped can count as one or none.
 
 6. Correction pass and stream
 =============================
@@ -907,9 +909,11 @@ within 12 ps of the latest leaf's. The clock wires are estimated on M5
 ---------------------
 
 The ten macros' 18 clock pins are taken off the net before the tree is built
-and hung on the register tree afterwards. Each pin gets a buffer beside it,
-driven from the tree net whose arrival places the pin 30 ps ahead of the
-mean arrival of its clock's registers. The SRAM inputs need 50 ps of hold, so
+and hung on the register tree afterwards. Each pin gets a ``BUFx12f``
+buffer beside it, driven from the tree net whose arrival places the pin
+30 ps ahead of the mean arrival of its clock's registers. A net that would
+make the pin late counts three times in that choice, since delay buffers
+in front of the buffer can mend only an early pin. The SRAM inputs need 50 ps of hold, so
 this lead covers most of it with the tree instead of hold buffers, and the
 read paths, which start at the macro, gain the same 30 ps.
 
@@ -985,6 +989,47 @@ clock pin (sign-off, run 09). The final database holds 6,318 hold buffers
 (``scripts/count_cells.py``), against 10,286 in run 03: 958 in front of SRAM
 inputs, 3,700 on scan paths, 716 on lane inputs and 944 elsewhere. The shift
 hold stage inserted 518 of them.
+
+12.8 Clock slew
+---------------
+
+Sign-off holds every clock pin to 60 ps at the typical corner. Both modes'
+constraints set the same figure as a clock-path limit
+(``set_max_transition -clock_path 60``), which every corner's timing
+applies, so the slow corner binds and the trees are built to meet 60 ps
+there. In run 09, whose trees were built without the limit, 64 clock-tree
+pins exceeded it at SS, up to 116.1 ps, on five kinds of net: the
+core_clk pin net (61.2 ps at the pin, 94.5 ps at the tree root 87 um away),
+the two upper nets of the gated branch (up to 116.1 ps, 153 um across), the
+axil_clk root (one ``BUFx8`` driving 16 ``BUFx12f``), and the macro clock
+buffers (``BUFx4`` into 25 fF pins, 86 ps).
+
+The tree stage therefore adds the following, after the trunk is upsized and
+ahead of the reclustering of registers and of leaf matching, so that gate
+copies hang on the repaired tree and matching sees the final delays.
+
+* A ``BUFx24`` root buffer beside the core_clk pin takes over the tree
+  roots, and leaves only the divider and the test trunk on the port net. On
+  placement parasitics its stage arrives about 5 ps earlier than the wire
+  that the port's driver charged before.
+* Every clock net whose load pins exceed 50 ps on placement parasitics (the
+  10 ps below the limit cover routing) has its buffer driver upsized step
+  by step up to ``BUFx24``. A ``BUFx24`` still over the limit hands half of
+  its loads, split at the median across the longer side of their box, to a
+  copy fed from its own input net, and each sits at the centre of its half.
+  No stage is added. The two levels below the pin are left out, since
+  copies there would stretch the root wire.
+* The axil_clk tree is repaired alike before its delay matching, and the
+  macro clock buffers are ``BUFx12f``, with any delay buffers in front of
+  them.
+* After the test distribution, nets still over 50 ps are upsized again in
+  both modes.
+
+``scripts/check_clock_slew.py`` measures the slew at every clock-network pin
+(ports, buffers, gates, muxes, register and macro clock pins) in both modes
+at SS, TT and FF on the final layout, and fails where a pin exceeds the
+mode's limit, where a clock that reaches pins has no limit, or where a
+mode's constraints set none.
 
 13. Test
 ========

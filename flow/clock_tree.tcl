@@ -253,7 +253,8 @@ proc clock_delay_to {iterm sinks target cell stem} {
 }
 
 # The branch net near a pin whose driver arrival is closest to a target,
-# leaving out leaf nets, whose registers a long wire would slow
+# leaving out leaf nets, whose registers a long wire would slow. A late net
+# counts three times, since delay buffers can mend only an early one.
 proc clock_macro_net {iterm root target weight} {
     lassign [clock_iterm_location $iterm] x y
     set best ""
@@ -270,7 +271,8 @@ proc clock_macro_net {iterm root target weight} {
         if {$arrival eq ""} continue
         lassign [clock_iterm_location $driver] dx dy
         set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]
-        set cost [expr {abs($arrival - $target) + $weight * $distance}]
+        set error [expr {$arrival - $target}]
+        set cost [expr {($error > 0 ? 3.0 * $error : -$error) + $weight * $distance}]
         if {$cost < $best_cost} {
             set best $net
             set best_cost $cost
@@ -308,6 +310,204 @@ proc clock_repeat_to {iterm from spacing cell stem} {
         clock_insert_buffer $iterm $cell ${stem}_$index $location
     }
     return $count
+}
+
+# A buffer beside a clock port that takes over every load of the port net
+# but the instances kept, so that the port's driver sees a short net
+proc clock_root_buffer {port cell name keep} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set master [[ord::get_db] findMaster $cell]
+    set core [$block getCoreArea]
+    foreach bpin [$bterm getBPins] { set box [$bpin getBBox] }
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ni $keep} { lappend loads $iterm }
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach supply {VDD VSS} {
+        [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
+    return $buffer
+}
+
+# A buffer beside a net's driver that takes over all of its loads
+proc clock_drive_net {net cell name} {
+    set block [ord::get_db_block]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $buffer setLocation {*}[clock_iterm_location [clock_net_driver $net]]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach supply {VDD VSS} {
+        [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
+    return $buffer
+}
+
+# Worst slew (ps) at the load pins of a net over the corners loaded
+proc clock_net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {$slew ne "" && $slew < 1e6 && $slew > $worst} { set worst $slew }
+        }
+    }
+    return $worst
+}
+
+# Clock nets whose load pins see more than a slew limit. A buffer driver is
+# upsized step by step up to BUFx24. With split set, a BUFx24 driver still
+# over the limit then hands half of its loads to a copy fed from its own
+# input net, and each sits at the centre of its half, so that no stage is
+# added. The two levels below the port are left alone, since copies there
+# would stretch the root wire that every sink waits on.
+proc clock_repair_slew {roots limit split stem} {
+    set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    set upsized 0
+    set added 0
+    set left {}
+    for {set pass 0} {$pass < 8} {incr pass} {
+        estimate_parasitics -placement
+        set nets {}
+        foreach root $roots {
+            foreach net [clock_network_nets $root] {
+                if {$net ni $nets} { lappend nets $net }
+            }
+        }
+        set changed 0
+        set left {}
+        foreach net $nets {
+            set slew [clock_net_slew $net]
+            if {$slew <= $limit} continue
+            set driver [clock_net_driver $net]
+            if {$driver eq "NULL"} {
+                lappend left [format "%s %.1f ps (port)" [$net getName] $slew]
+                continue
+            }
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            set index [lsearch -exact $sizes [$master getName]]
+            if {$index >= 0 && $index < [llength $sizes] - 1} {
+                $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+                incr upsized
+                incr changed
+                continue
+            }
+            if {[clock_is_gate $master] && [clock_upsize_cell $inst]} {
+                incr upsized
+                incr changed
+                continue
+            }
+            if {!$split || $index < 0} {
+                lappend left [format "%s %.1f ps (%s)" [$net getName] $slew [$master getName]]
+                continue
+            }
+            set parent [[$inst findITerm A] getNet]
+            set grand [clock_net_driver $parent]
+            if {$grand eq "NULL" || ([regexp {^BUF} [[[$grand getInst] getMaster] getName]]
+                                     && [clock_net_driver [[[$grand getInst] findITerm A] getNet]] eq "NULL")} {
+                lappend left [format "%s %.1f ps (%s, near the root)" [$net getName] $slew [$master getName]]
+                continue
+            }
+            lassign [clock_halves $net] first second
+            if {![llength $second]} {
+                lappend left [format "%s %.1f ps (%s, one load)" [$net getName] $slew [$master getName]]
+                continue
+            }
+            set block [ord::get_db_block]
+            set copy [odb::dbInst_create $block $master ${stem}_$added]
+            $copy setPlacementStatus PLACED
+            set output [odb::dbNet_create $block ${stem}_${added}_net]
+            $output setSigType CLOCK
+            foreach iterm $second {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            [$copy findITerm A] connect $parent
+            [$copy findITerm Y] connect $output
+            foreach supply {VDD VSS} {
+                [$copy findITerm $supply] connect [$block findNet $supply]
+            }
+            $inst setLocation {*}[clock_load_centre $net]
+            $copy setLocation {*}[clock_load_centre $output]
+            incr added
+            incr changed
+        }
+        if {!$changed} break
+    }
+    estimate_parasitics -placement
+    set worst 0.0
+    foreach root $roots {
+        foreach net [clock_network_nets $root] { set worst [expr {max($worst, [clock_net_slew $net])}] }
+    }
+    utl::report [format "clock: %-20s %3d buffers upsized, %3d copies, worst load slew %.1f ps against %.1f ps" \
+        $stem $upsized $added $worst $limit]
+    foreach item $left { utl::report "clock: $stem, over the limit: $item" }
+    return [expr {$upsized + $added}]
+}
+
+# The load pins of a net in two halves, split at the median across the
+# longer side of their box
+proc clock_halves {net} {
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [clock_iterm_location $iterm] x y
+        lappend loads [list $iterm $x $y]
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $loads] < 2} { return [list [lmap load $loads {lindex $load 0}] {}] }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    list [lmap load [lrange $sorted 0 [expr {$half - 1}]] {lindex $load 0}] \
+        [lmap load [lrange $sorted $half end] {lindex $load 0}]
+}
+
+# The centre of the box around a net's load pins, where a driver is no
+# farther than half the box from any of them
+proc clock_load_centre {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [clock_iterm_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 }
 
 # Every net of a clock network from its root, through buffers, inverters and

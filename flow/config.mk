@@ -16,6 +16,7 @@ export NUM_CORES       = 8
 export VERILOG_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SDC_FILE       = $(DPIN_FLOW)/flow.sdc
 export DPIN_SDC_FILE  = $(DPIN_FLOW)/flow.sdc
+export DPIN_FUNC_SDC_FILE  = constraints/func.sdc
 export DPIN_SHIFT_SDC_FILE = constraints/shift.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 

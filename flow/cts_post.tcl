@@ -35,6 +35,22 @@ $divider_clock connect $core_root
 utl::report "clock: [clock_remove_delay_buffers $core_root] tree builder delay buffers removed"
 utl::report "clock: [clock_remove_chain_buffers $core_root] single-load buffers removed"
 utl::report "clock: [clock_upsize_trunk $core_root 3 BUFx16f_ASAP7_75t_L] trunk buffers upsized"
+
+# Clock slew
+# The SDC holds every clock pin to 60 ps at every corner, and the slow corner
+# binds. A root buffer beside the core_clk pin drives the wire to the tree's
+# centre, which the port's driver charged slowly before (94.5 ps at SS in
+# run 09); on placement parasitics it also arrives 5 ps earlier. Tree nets
+# are then repaired to 50 ps on placement parasitics, which leaves room for
+# routing. This comes before the registers are reclustered, so that gate
+# copies hang on the repaired tree, and before leaf matching, which then
+# sees the final delays.
+set clock_slew_limit 50.0
+clock_report "core_clk before slew repair" [clock_sinks $core_root]
+clock_root_buffer core_clk BUFx24_ASAP7_75t_L clkbuf_root [list $divider]
+clock_repair_slew [list $core_root] $clock_slew_limit 1 clkbuf_slew
+clock_report "core_clk after slew repair" [clock_sinks $core_root]
+
 utl::report "clock: [clock_recluster $core_root 40.0] registers moved to a nearer leaf"
 utl::report "clock: [clock_split_leaves $core_root $clock_cell clkbuf_split] registers groups split from branches"
 
@@ -49,6 +65,7 @@ foreach lane {0 1 2 3} {
     clock_upsize_cell $mux
     lappend lane_roots $lane_root
 }
+clock_repair_slew $lane_roots $clock_slew_limit 1 clkbuf_slew_rx
 
 # -----------------------------------------------------------------------------
 # Leaf matching
@@ -81,12 +98,14 @@ foreach root [concat [list $core_root] $lane_roots] {
     dict set planned [$root getName] [expr {$mean - $macro_lead}]
 }
 
+# The macro clock pins load 25 fF each, so their buffers are BUFx12f.
+set macro_cell BUFx12f_ASAP7_75t_L
 set index 0
 set macro_buffers {}
 foreach entry $::clock_macro_pins {
     lassign $entry iterm root
     lappend macro_buffers [clock_hang_macro $iterm $root [dict get $planned [$root getName]] \
-        $clock_cell clkbuf_macro_$index]
+        $macro_cell clkbuf_macro_$index]
     incr index
 }
 estimate_parasitics -placement
@@ -99,11 +118,13 @@ foreach entry $::clock_macro_pins buffer $macro_buffers {
     $input connect [clock_macro_net $iterm $root [expr {$target - $delay}] 0.5]
 }
 
-# A pin that still comes early gets delay buffers up to its target.
+# A pin that still comes early gets delay buffers up to its target, in front
+# of its own buffer.
 set index 0
-foreach entry $::clock_macro_pins {
+foreach entry $::clock_macro_pins buffer $macro_buffers {
     lassign $entry iterm root
-    clock_delay_to $iterm [list $iterm] [dict get $planned [$root getName]] $clock_cell clkbuf_macro_delay_$index
+    clock_delay_to [$buffer findITerm A] [list $iterm] [dict get $planned [$root getName]] $clock_cell \
+        clkbuf_macro_delay_$index
     incr index
 }
 
@@ -127,9 +148,24 @@ foreach entry $::clock_macro_pins {
 
 set axil_root [[[clock_source_inst axil_clk] findITerm Y] getNet]
 set axil_sinks [clock_sinks $axil_root]
+# The test clock mux (AO21x2 at most) cannot drive the tree's root buffer
+# within the slew limit, so a BUFx8 beside it takes its loads. The stage
+# costs nothing, since delay buffers bring the axil mean to the core mean
+# below.
+set axil_trees {}
+set index 0
 foreach load [$axil_root getITerms] {
-    if {[$load isInputSignal]} { clock_upsize_cell [$load getInst] }
+    if {![$load isInputSignal]} continue
+    clock_upsize_cell [$load getInst]
+    foreach pin [[$load getInst] getITerms] {
+        if {[$pin isOutputSignal]} { lappend axil_trees [$pin getNet] }
+    }
 }
+foreach net $axil_trees {
+    clock_drive_net $net BUFx8_ASAP7_75t_L clkbuf_axil_mux_$index
+    incr index
+}
+clock_repair_slew $axil_trees $clock_slew_limit 1 clkbuf_slew_axil
 set index 0
 foreach load [$axil_root getITerms] {
     if {![$load isInputSignal]} continue
@@ -238,6 +274,21 @@ foreach iterm [clock_sinks $core_root] {
     if {[$iterm getInst] ne $divider} { lappend test_sinks $iterm }
 }
 clock_report "core_clk in test mode" $test_sinks
+set_case_analysis 0 [get_ports test_mode]
+
+# Buffers added since the first repair, the pads and macro buffers among
+# them, are upsized where a net is still over the limit, in both modes.
+set test_nets {}
+foreach inst [$block getInsts] {
+    if {![string match test_clock_gate_* [$inst getName]]} continue
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} { lappend test_nets [$pin getNet] }
+    }
+}
+set all_roots [concat [list $core_root] $lane_roots $axil_trees]
+clock_repair_slew $all_roots $clock_slew_limit 0 clkbuf_slew_func
+set_case_analysis 1 [get_ports test_mode]
+clock_repair_slew [concat $all_roots $test_nets] $clock_slew_limit 0 clkbuf_slew_test
 set_case_analysis 0 [get_ports test_mode]
 
 # -----------------------------------------------------------------------------

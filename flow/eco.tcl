@@ -1,30 +1,65 @@
 # -----------------------------------------------------------------------------
 # eco.tcl    Routed slack of dpin by mode and corner
 # -----------------------------------------------------------------------------
-# ECO_MODE selects the constraints and CORNERS the one corner loaded. The
-# stage swaps cells between threshold flavours of one footprint on the
+# ECO_MODE selects the sign-off constraints and CORNERS the one corner loaded.
+# The stage swaps cells between threshold flavours of one footprint on the
 # failing paths only when ECO_SWAP is 1. In run 05 the swaps left 13,825
 # M2 minimum-area and 17,816 V1 enclosure violations behind, because the
 # flavours' pin shapes differ, so by default the stage reports and writes
 # nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
 
-set mode $::env(ECO_MODE)
-set ::clock_tree_built 1
-if {$mode eq "shift"} {
-    file copy -force $::env(DPIN_SHIFT_SDC_FILE) $::env(RESULTS_DIR)/eco_shift.sdc
-    load_design 5_route.odb eco_shift.sdc
+set mode   $::env(ECO_MODE)
+set corner $::env(CORNERS)
+set sdc    [dict get [list func $::env(DPIN_FUNC_SDC_FILE) shift $::env(DPIN_SHIFT_SDC_FILE)] $mode]
 
-    # An ICG whose SE is held at 1 passes no clock edge in the timer, so
-    # scan_en is left free to time the registers behind the clock gates.
-    unset_case_analysis [get_ports scan_en]
-} else {
-    load_design 5_route.odb 5_route.sdc
+# -----------------------------------------------------------------------------
+# Libraries of this corner
+# -----------------------------------------------------------------------------
+
+# The kit's ICG arcs carry a when condition, under which OpenSTA passes no
+# clock edge through a gate whose SE is held at 1 in shift. The sequential
+# libraries are read from a run-time copy without it, so that the registers
+# behind the gates are timed in both modes.
+suppress_message STA 1212
+set copies $::env(OBJECTS_DIR)/eco_liberty
+file mkdir $copies
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+    if {[regexp {_SEQ_} [file tail $library]]} {
+        if {[file extension $library] eq ".gz"} {
+            set text [exec gzip -dc $library]
+        } else {
+            set handle [open $library]
+            set text [read $handle]
+            close $handle
+        }
+        set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";(?=\n\s*cell_(rise|fall))} $text "" text]
+        set library $copies/[file rootname [file tail [regsub {\.gz$} $library ""]]].lib
+        set handle [open $library w]
+        puts -nonewline $handle $text
+        close $handle
+        utl::report "eco: [file tail $library], $count clock gate arc conditions taken off"
+    }
+    read_liberty $library
 }
-set_propagated_clock [all_clocks]
 
+# -----------------------------------------------------------------------------
+# Design, parasitics and constraints
+# -----------------------------------------------------------------------------
+
+# extract_parasitics fills the database but not the timer, so the SPEF is
+# written and read back. The SDC is read after it, because the port budgets
+# count from the mean clock arrival of the extracted tree.
+read_db $::env(RESULTS_DIR)/5_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_eco_${mode}_$corner.spef
+write_spef $spef
+read_spef $spef
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
 # Flavour swaps
@@ -88,11 +123,11 @@ proc eco_swap {delay step passes} {
 }
 
 lassign [eco_slack] setup hold
-utl::report "eco: $mode $::env(CORNERS) before repair, worst setup $setup, worst hold $hold"
+utl::report "eco: $mode $corner before repair, worst setup $setup, worst hold $hold"
 
 set swapped 0
 if {![info exists ::env(ECO_SWAP)] || $::env(ECO_SWAP) ne "1"} {
-    utl::report "eco: $mode $::env(CORNERS) reported only"
+    utl::report "eco: $mode $corner reported only"
     exit
 }
 if {$mode eq "func" && $setup < 0} {
@@ -103,7 +138,7 @@ if {$hold < 0} {
 }
 
 lassign [eco_slack] setup hold
-utl::report "eco: $mode $::env(CORNERS) after repair, $swapped swaps, worst setup $setup, worst hold $hold"
+utl::report "eco: $mode $corner after repair, $swapped swaps, worst setup $setup, worst hold $hold"
 if {$swapped} {
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 }

@@ -58,6 +58,24 @@ def clock_path_limits(path):
 
 
 # -----------------------------------------------------------------------------
+# Libraries by corner
+# -----------------------------------------------------------------------------
+
+CORNERS = ("slow", "typical", "fast")
+
+
+def corner_libraries(corner):
+    """The flow's slow and fast lists, and the typical one derived from the slow list."""
+    if corner != "typical":
+        return flow_libraries(corner)
+    libraries = [re.sub(r"_SS_", "_TT_", path) for path in flow_libraries("slow")]
+    missing = [path for path in libraries if not os.path.isfile(path)]
+    if missing:
+        raise CheckError(f"missing typical Liberty file {missing[0]}")
+    return libraries
+
+
+# -----------------------------------------------------------------------------
 # Slew at every clock network pin
 # -----------------------------------------------------------------------------
 
@@ -127,9 +145,11 @@ def parse_slews(text):
 def judge_slews(mode, corner, limits, pins):
     rows = {}
     failures = []
+    unlimited = set()
     for pin in pins:
         for clock in pin["clocks"]:
             if clock not in limits:
+                unlimited.add(clock)
                 continue
             row = rows.setdefault(clock, {"pins": 0, "worst": None, "over": 0})
             row["pins"] += 1
@@ -142,6 +162,8 @@ def judge_slews(mode, corner, limits, pins):
     for clock in limits:
         if clock not in rows:
             failures.append(f"{mode}/{corner}: the limit on {clock} covers no pin")
+    for clock in sorted(unlimited):
+        failures.append(f"{mode}/{corner}: {clock} reaches clock pins but has no -clock_path limit")
     table = [{"mode": mode, "corner": corner, "clock": clock, "limit": limits[clock], **row}
              for clock, row in sorted(rows.items())]
     return table, failures
@@ -154,6 +176,7 @@ def judge_slews(mode, corner, limits, pins):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Clock tree slew of the dpin layout")
     common_arguments(parser, "6_final.odb")
+    parser.set_defaults(corners=list(CORNERS))
     parser.add_argument("--modes", nargs="+", default=list(MODES))
     parser.add_argument("--sdc", nargs="+", default=None, metavar="MODE=FILE",
                         help="constraints by mode, default the project's")
@@ -174,20 +197,20 @@ def main(argv=None):
             limits_by_mode[mode] = clock_path_limits(path)
             print(f"{mode:<6} {os.path.relpath(path, ROOT)}: {len(limits_by_mode[mode])} set_max_transition -clock_path")
 
-        if not any(limits_by_mode.values()):
-            print("No SDC limits the slew on clock paths, so there is nothing to measure.")
-            print("check_clock_slew: PASS")
-            return 0
+        for mode, limits in limits_by_mode.items():
+            if not limits:
+                failures.append(f"{mode}: {os.path.relpath(repository_path(sdc[mode]), ROOT)} sets no "
+                                f"set_max_transition -clock_path, so its clock trees cannot be judged")
+        if failures:
+            raise CheckError("a mode has no clock-path slew limit")
 
         check_inputs(arguments.odb)
         print(f"database    {os.path.relpath(arguments.odb, ROOT)}")
         for corner in arguments.corners:
-            libraries = flow_libraries(corner)
+            libraries = corner_libraries(corner)
             spef, source = corner_parasitics(arguments.spef, corner, arguments.estimate)
             print(f"parasitics  {corner}: {source}")
             for mode in arguments.modes:
-                if not limits_by_mode[mode]:
-                    continue
                 pairs = " ".join(f"{value} {{{objects}}}" for value, objects in limits_by_mode[mode])
                 body = f"set ::clock_limits {{{pairs}}}\n" + SLEW_TCL
                 script = session_script(libraries, arguments.odb, spef, repository_path(sdc[mode]), body, mode)

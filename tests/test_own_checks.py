@@ -106,9 +106,19 @@ def test_clock_slew_over_limit_fails():
     assert limits == [(60.0, "[get_clocks core_clk]")]
     found, pins = check_clock_slew.parse_slews(case_text("clock_slew_bad", "func_slow.txt"))
     table, failures = check_clock_slew.judge_slews("func", "slow", found, pins)
-    assert len(failures) == 1
+    assert len(failures) == 2
     assert "state_q[0]/CLK (SDFHx1_ASAP7_75t_L) on core_clk slew 75.2 ps over 60 ps" in failures[0]
+    assert "rx_clk0 reaches clock pins but has no -clock_path limit" in failures[1]
     assert table[0]["pins"] == 3
+
+
+def test_clock_slew_without_limit_fails(capsys):
+    status = check_clock_slew.main(["--modes", "func", "--sdc",
+                                    f"func={os.path.join(CASES, 'clock_slew_bad', 'no_limit.sdc')}"])
+    output = capsys.readouterr().out
+    assert status == 1
+    assert "sets no set_max_transition -clock_path" in output
+    assert "check_clock_slew: FAIL" in output
 
 
 def test_clock_slew_limit_in_unread_form_fails():
