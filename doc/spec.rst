@@ -910,7 +910,8 @@ within 12 ps of the latest leaf's. The clock wires are estimated on M5
 
 The ten macros' 18 clock pins are taken off the net before the tree is built
 and hung on the register tree afterwards. Each pin gets a ``BUFx12f``
-buffer beside it, driven from the tree net whose arrival places the pin
+buffer beside it, behind a ``BUFx4`` that loads the tree net no more than a
+register does, driven from the tree net whose arrival places the pin
 30 ps ahead of the mean arrival of its clock's registers. A net that would
 make the pin late counts three times in that choice, since delay buffers
 in front of the buffer can mend only an early pin. The SRAM inputs need 50 ps of hold, so
@@ -1020,8 +1021,7 @@ copies hang on the repaired tree and matching sees the final delays.
   No stage is added. The two levels below the pin are left out, since
   copies there would stretch the root wire.
 * The axil_clk tree is repaired alike before its delay matching, and the
-  macro clock buffers are ``BUFx12f``, with any delay buffers in front of
-  them.
+  macro clock buffers are ``BUFx12f`` (section 12.2).
 * After the test distribution, nets still over 50 ps are upsized again in
   both modes.
 

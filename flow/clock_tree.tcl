@@ -254,8 +254,8 @@ proc clock_delay_to {iterm sinks target cell stem} {
 
 # The branch net near a pin whose driver arrival is closest to a target,
 # leaving out leaf nets, whose registers a long wire would slow. A late net
-# counts three times, since delay buffers can mend only an early one.
-proc clock_macro_net {iterm root target weight} {
+# can be made to count more, where delay buffers can mend only an early one.
+proc clock_macro_net {iterm root target weight {late 1.0}} {
     lassign [clock_iterm_location $iterm] x y
     set best ""
     set best_cost 1e9
@@ -272,7 +272,7 @@ proc clock_macro_net {iterm root target weight} {
         lassign [clock_iterm_location $driver] dx dy
         set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]
         set error [expr {$arrival - $target}]
-        set cost [expr {($error > 0 ? 3.0 * $error : -$error) + $weight * $distance}]
+        set cost [expr {($error > 0 ? $late * $error : -$error) + $weight * $distance}]
         if {$cost < $best_cost} {
             set best $net
             set best_cost $cost

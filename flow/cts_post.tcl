@@ -98,14 +98,17 @@ foreach root [concat [list $core_root] $lane_roots] {
     dict set planned [$root getName] [expr {$mean - $macro_lead}]
 }
 
-# The macro clock pins load 25 fF each, so their buffers are BUFx12f.
+# The macro clock pins load 25 fF each, so their buffers are BUFx12f. A
+# BUFx4 in front of each keeps the load on the branch net as light as a
+# register's, since the BUFx12f input would slow the branch's own leaves.
 set macro_cell BUFx12f_ASAP7_75t_L
 set index 0
 set macro_buffers {}
 foreach entry $::clock_macro_pins {
     lassign $entry iterm root
-    lappend macro_buffers [clock_hang_macro $iterm $root [dict get $planned [$root getName]] \
+    set buffer [clock_hang_macro $iterm $root [dict get $planned [$root getName]] \
         $macro_cell clkbuf_macro_$index]
+    lappend macro_buffers [clock_insert_buffer [$buffer findITerm A] $clock_cell clkbuf_macro_input_$index]
     incr index
 }
 estimate_parasitics -placement
@@ -115,7 +118,7 @@ foreach entry $::clock_macro_pins buffer $macro_buffers {
     set input [$buffer findITerm A]
     set delay [expr {[clock_arrival $iterm] - [clock_arrival [clock_net_driver [$input getNet]]]}]
     $input disconnect
-    $input connect [clock_macro_net $iterm $root [expr {$target - $delay}] 0.5]
+    $input connect [clock_macro_net $iterm $root [expr {$target - $delay}] 0.5 3.0]
 }
 
 # A pin that still comes early gets delay buffers up to its target, in front
