@@ -38,20 +38,20 @@ synchronizers take every crossing.
 -----------------------------
 
 The mean clock arrival at the registers, from each clock pin, is given in
-the following table for the router's balancing (sign-off figures of run 09,
-the release run, commit 51e767b). The port budgets of ``doc/interface.rst``
-count from these mean arrivals.
+the following table for the router's balancing (sign-off figures of run 10,
+the release 1.0.1 run, commit 2b2411c). The port budgets of
+``doc/interface.rst`` count from these mean arrivals.
 
 =============  ==========  ==========  ==========
 Clock          SS (ps)     TT (ps)     FF (ps)
 =============  ==========  ==========  ==========
-core_clk       293.7       222.4       182.2
-axil_clk       312.3       217.9       164.0
-rx_clk0        157.2       112.0       86.3
-rx_clk1        160.3       113.9       87.5
-rx_clk2        158.4       112.8       86.8
-rx_clk3        150.6       107.0       82.2
-scan_clk       293.9       222.0       181.4
+core_clk       296.3       226.0       185.2
+axil_clk       295.6       210.2       160.3
+rx_clk0        156.6       111.7       86.1
+rx_clk1        159.2       113.3       87.1
+rx_clk2        159.2       113.2       87.1
+rx_clk3        156.6       110.7       84.8
+scan_clk       296.9       226.0       185.0
 =============  ==========  ==========  ==========
 
 axil_clk counts from the core_clk pin, since its divider is clocked there.
@@ -171,16 +171,15 @@ same period, waveform and uncertainty, whose latency is the early and late
 arrival at that register, and the port delays refer to the twin. Exceptions
 that name a clock also name its twin. One file therefore serves one corner
 only, and a run of the top at SS reads ``dpin_func_ss.sdc`` and
-``dpin_shift_ss.sdc``. The latencies of the release database are given in
-the following table (hand-off build of commit 16411e0 on the run 09
-database).
+``dpin_shift_ss.sdc``. The latencies of the release 1.0.1 database are
+given in the following table (hand-off views of run 10, commit 2b2411c).
 
 =============  ======================  ======================
 Clock          SS early / late (ps)    FF early / late (ps)
 =============  ======================  ======================
-core_clk_io    270.466 / 317.025       168.643 / 195.695
-axil_clk_io    287.321 / 337.334       151.693 / 176.401
-scan_clk_io    270.769 / 317.088       167.886 / 194.857
+core_clk_io    273.573 / 318.952       171.755 / 198.724
+axil_clk_io    273.257 / 317.913       148.684 / 171.970
+scan_clk_io    274.089 / 319.713       171.709 / 198.226
 =============  ======================  ======================
 
 A timer that reads these files must use on-chip variation, which each file
@@ -192,27 +191,28 @@ Input paths are timed exactly as sign-off times them. Output paths lose the
 clock reconvergence credit between the launching register and the register
 that the budget refers to, since a virtual clock shares no tree with the
 block. Their slack therefore reads lower than sign-off's by that credit
-(46.6 ps on ``ts_data[123]`` at SS in a session of this build, 276.4 ps
+(46.6 ps on ``ts_data[123]`` at SS on the release 1.0 database, 276.4 ps
 against sign-off's 322.9 ps), which is on the safe side.
 
 ``make handoff`` times ``dpin.v`` with the SPEF and these files in OpenSTA,
 one session per mode and corner, and fails where a worst setup or hold
 slack differs from sign-off's figure of the same database by more than
 2 ps, or where a hand-off SDC sources a file or holds Tcl. The release
-database gave the following figures (sign-off run 09, hand-off build of
-commit 16411e0).
+1.0.1 database gave the following figures (run 10, commit 2b2411c). Moving
+one budget of ``dpin_func_ff.sdc`` by 10 ps on the release 1.0 database
+made the check fail on func FF setup (235.649 against 245.650 ps).
 
 ======  ======  =====  =============  =============
 Mode    Corner  Check  Hand-off (ps)  Sign-off (ps)
 ======  ======  =====  =============  =============
-func    SS      setup  15.183         15.183
-func    SS      hold   20.263         20.263
-func    FF      setup  245.650        245.650
-func    FF      hold   1.864          1.864
-shift   SS      setup  4639.299       4639.299
-shift   SS      hold   10.782         10.782
-shift   FF      setup  4747.659       4747.659
-shift   FF      hold   1.864          1.864
+func    SS      setup  12.529         12.529
+func    SS      hold   16.190         16.190
+func    FF      setup  250.431        250.431
+func    FF      hold   1.084          1.084
+shift   SS      setup  4659.352       4659.352
+shift   SS      hold   7.803          7.803
+shift   FF      setup  4779.212       4779.212
+shift   FF      hold   1.084          1.084
 ======  ======  =====  =============  =============
 
 5.2 Libraries
@@ -234,8 +234,8 @@ scan inputs and four scan outputs.
 Each model is written by OpenSTA's ``write_timing_model`` in a session of
 its own, with only its corner's libraries, from the mode's constraints
 without ``set_driving_cell``, so its arcs hold for an ideal input edge and
-index the output load only. The models of the release database are listed
-below.
+index the output load only. The models of the release 1.0.1 database (run
+10) are listed below. The counts equal those of the release 1.0 database.
 
 =====================  ======  ======  ======  ========  ===========
 Model                  Pins    Setup   Hold    Clock to  Without arc
@@ -319,7 +319,7 @@ the block, with the block's 2% counted against it. The two instances draw
 their power independently.
 
 In the bench's workload run (four lanes at UHBR20, 7.92 us), one instance
-draws 96.4 mW at the typical corner, of which 79.8 mW is in the macros at
-their typical-view figures and 6.8 mW in the clock network (sign-off power
-of run 09, commit 51e767b). The static drop with that power is 1.91% on VDD
+draws 96.8 mW at the typical corner, of which 79.8 mW is in the macros at
+their typical-view figures and 7.2 mW in the clock network (sign-off power
+of run 10, commit 2b2411c). The static drop with that power is 1.91% on VDD
 and 1.69% on VSS.

@@ -971,25 +971,26 @@ routing.
 12.7 Trees as built
 -------------------
 
-The routed trees of run 09 (the release run, commit 51e767b) are given in
-the following table, from ``scripts/check_clocks.py`` at the slow corner.
-Skew is the spread of the late arrival over a domain's register and macro
-clock pins, and insertion runs from the clock's pin to its latest sink.
+The routed trees of run 10 (the release 1.0.1 run, commit 2b2411c) are
+given in the following table, from ``scripts/check_clocks.py`` at the slow
+corner. Skew is the spread of the late arrival over a domain's register and
+macro clock pins, and insertion runs from the clock's pin to its latest sink.
 
 =========  =========  ==============  ===========
 Clock      Skew (ps)  Insertion (ps)  Target
 =========  =========  ==============  ===========
-core_clk   65.5       345.9           80 / 350
-axil_clk   7.9        341.2           80 / 420
-rx_clk0-3  22.1-25.4  170.6-176.1     80 / 350
-scan_clk   65.5       345.9           80 / none
+core_clk   55.6       339.6           80 / 350
+axil_clk   4.2        320.3           80 / 420
+rx_clk0-3  25.6-54.7  170.3-178.2     80 / 350
+scan_clk   76.2       354.3           80 / none
 =========  =========  ==============  ===========
 
-The worst clock-pin slew at the typical corner is 39.8 ps, at the divider's
-clock pin (sign-off, run 09). The final database holds 6,318 hold buffers
-(``scripts/count_cells.py``), against 10,286 in run 03: 958 in front of SRAM
-inputs, 3,700 on scan paths, 716 on lane inputs and 944 elsewhere. The shift
-hold stage inserted 518 of them.
+The worst clock-pin slew at the typical corner is 32.7 ps (sign-off, run 10),
+and the worst slew at any clock-tree pin is 48.3 ps at the slow corner
+(section 12.8). The final database holds 5,747 hold buffers
+(``scripts/count_cells.py``), against 10,286 in run 03: 1,018 in front of
+SRAM inputs, 3,070 on scan paths, 804 on lane inputs and 855 elsewhere. The
+shift hold stage inserted 627 of them.
 
 12.8 Clock slew
 ---------------
@@ -1185,6 +1186,8 @@ the core_clk stop in the ppm_fast run, ``make function`` catches one of them
 and passes its bars with the other four still listed as survivors. Those
 four cannot change what the ports show, for the reasons given below. The
 five are listed in the following table by their number in the check's list.
+In the release 1.0.1 run (run 10) the check caught mutant 19 with
+``+test=ppm_fast`` and listed the other four as survivors.
 
 .. list-table::
    :header-rows: 1

@@ -117,6 +117,24 @@ from the stage named. Area is standard-cell area without tap and fill cells.
      - 0
      - 0 (sign-off)
      - 8,796 (sign-off)
+   * - 10a
+     - 4f5b677
+     - tree stage, stopped by its check (one gate-copy leaf +24.8 ps)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 10
+     - 2b2411c
+     - GDS from a clean checkout, full sign-off (release 1.0.1, SIGNOFF PASS)
+     - +12.5 (sign-off)
+     - 0 (sign-off)
+     - +1.1 func, +1.1 shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,761 (sign-off)
 
 2. Records
 ==========
@@ -132,3 +150,4 @@ Each run that decided something has a short record.
 * ``06_tree_target.rst``: a run stopped at the tree stage by a padding target of 414 ps
 * ``07_shift_margin.rst``: routing, DRC and LVS clean without the ECO swaps; the 25 ps shift hold margin's 10,124 buffers (run 08 stopped in routing)
 * ``09_release.rst``: the release run, SIGNOFF PASS, with ``09_worst_paths.txt`` and ``09_handoff.txt``
+* ``10_release.rst``: release 1.0.1, the clock-path slew limit, the ECO stage timed as sign-off, hand-off views of plain SDC and models of both modes, SIGNOFF PASS, with ``10_worst_paths.txt`` and ``10_handoff.txt``

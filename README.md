@@ -20,69 +20,94 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Status
 
-**Release 1.0** applies to commit 51e767b. It is signed off: `make signoff`
-on a clean checkout of that commit with an empty build folder (run 09,
-12:36 to 13:56 UTC on 2026-12-24, recorded in `runs/09_release.rst`) ended
-with
+**Release 1.0.1** applies to commit 2b2411c. It is signed off: `make
+signoff` on a clean checkout of that commit with an empty build folder (run
+10, 21:00 to 23:03 UTC on 2026-12-24, recorded in `runs/10_release.rst`)
+ended with
 
     SIGNOFF PASS dpin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-and every own check passed (clocks, Gray buses, cells, clock slew, four-state
-simulation, scan shift simulation). `signoff run --release` on the same
-database, with its figures recorded in `runs/signoff.csv`, also ended in
-SIGNOFF PASS. `signoff/pending` is empty. The figures
-below come from that run. Paths that touch the SRAM macros rest on their
-typical-only views and are estimates. Later commits change only records and
-documents.
+and every own check passed (clocks, Gray buses, cells, clock-path slew,
+four-state simulation, scan shift simulation). `signoff/pending` is empty.
+The figures below come from that run. Paths that touch the SRAM macros rest
+on their typical-only views and are estimates. Later commits change only
+records and documents.
 
-| Target | Limit | Measured (run 09) | Source | Met |
+Release 1.0.1 keeps the RTL and floorplan of release 1.0 and changes the
+following.
+
+- Both modes' constraints limit clock-path slew to 60 ps, and the tree stage
+  builds the trees to it at SS (a root buffer at the core_clk pin, slew
+  repair without added stages, stronger macro clock buffers). The own check
+  `scripts/check_clock_slew.py` measures every clock-tree pin at SS, TT and
+  FF in both modes.
+- The ECO stage reads the extracted SPEF back and each mode's own sign-off
+  constraints, and reports sign-off's slack exactly (it reported -24.6 ps of
+  hold against sign-off's +20.3 ps on release 1.0).
+- The hand-off constraints are plain SDC for each mode and corner, and
+  `make handoff` times them against sign-off. The Liberty models cover both
+  modes at SS and FF, with the AXI4-Lite ports timed against core_clk, and
+  a check requires an arc on every signal port.
+- The bench stops core_clk during traffic in the ppm_fast run, which kills
+  one more mutant; the specification (section 14.1) answers the four
+  survivors that no port can show.
+
+**Release 1.0** (commit 51e767b, run 09, `runs/09_release.rst`) stays
+reproducible from its commit.
+
+| Target | Limit | Measured (run 10) | Source | Met |
 | --- | --- | --- | --- | --- |
-| Setup, func, SS / TT / FF | >= 0 ps | +15.2 / +168.3 / +245.7 ps | signoff slack | yes |
-| Hold, func, SS / TT / FF | >= 0 ps | +20.3 / +9.9 / +1.9 ps | signoff slack | yes |
-| Setup, shift | >= 0 ps | +4,639 ps at SS | signoff slack | yes |
-| Hold, shift, SS / TT / FF | >= 0 ps | +10.8 / +9.9 / +1.9 ps | signoff slack | yes |
-| Clock skew per domain, func, SS | <= 80 ps | core 65.5, axil 7.9, rx 22.1 to 25.4 ps | scripts/check_clocks.py | yes |
-| Clock skew, shift, SS / FF | <= 80 ps | 65.5 / 67.7 ps | scripts/check_clocks.py | yes |
-| Insertion, core_clk / rx_clkN, SS | <= 350 ps | 345.9 / 170.6 to 176.1 ps | scripts/check_clocks.py | yes |
-| Insertion, axil_clk, SS | <= 420 ps | 341.2 ps | scripts/check_clocks.py | yes |
-| Clock-pin slew, TT | <= 60 ps | 39.8 ps | signoff clocks | yes |
-| Slew, every net | <= 320 ps | 280 ps worst (FF) | signoff electrical | yes |
-| Gray bus bit-to-bit skew | <= 200 ps | 31.4 ps worst | scripts/check_gray.py | yes |
-| Gray bus delay | <= 800 ps | 216.4 ps worst | scripts/check_gray.py | yes |
+| Setup, func, SS / TT / FF | >= 0 ps | +12.5 / +170.5 / +250.4 ps | signoff slack | yes |
+| Hold, func, SS / TT / FF | >= 0 ps | +16.2 / +9.0 / +1.1 ps | signoff slack | yes |
+| Setup, shift | >= 0 ps | +4,659 ps at SS | signoff slack | yes |
+| Hold, shift, SS / TT / FF | >= 0 ps | +7.8 / +9.0 / +1.1 ps | signoff slack | yes |
+| Clock skew per domain, func, SS | <= 80 ps | core 55.6, axil 4.2, rx 25.6 to 54.7 ps | scripts/check_clocks.py | yes |
+| Clock skew, shift, SS / FF | <= 80 ps | 76.2 / 43.7 ps | scripts/check_clocks.py | yes |
+| Insertion, core_clk / rx_clkN, SS | <= 350 ps | 339.6 / 170.3 to 178.2 ps | scripts/check_clocks.py | yes |
+| Insertion, axil_clk, SS | <= 420 ps | 320.3 ps | scripts/check_clocks.py | yes |
+| Clock-pin slew, TT | <= 60 ps | 32.7 ps | signoff clocks | yes |
+| Clock-path slew, every tree pin, SS / TT / FF | <= 60 ps | 48.3 / 46.5 / 46.6 ps | scripts/check_clock_slew.py | yes |
+| Slew, every net | <= 320 ps | 277.6 ps worst (FF) | signoff electrical | yes |
+| Gray bus bit-to-bit skew | <= 200 ps | 24.3 ps worst | scripts/check_gray.py | yes |
+| Gray bus delay | <= 800 ps | 189.2 ps worst | scripts/check_gray.py | yes |
 | SLVT share of cells | <= 35% | 2.6% | scripts/check_cells.py | yes |
 | Latency, west pin to last byte | <= 380 cycles | 369 cycles | bench latency run | yes |
 | Decoded throughput | >= 79.9 Gbit/s | 80.0 Gbit/s | bench workload run | yes |
-| Static IR drop per rail | <= 2% | 1.91% VDD, 1.69% VSS (estimate: typical-only SRAM views) | signoff ir | yes |
+| Static IR drop per rail | <= 2% | 1.91% (estimate: typical-only SRAM views) | signoff ir | yes |
 | DRC, LVS, routing | clean | clean, 0 router violations | signoff drc, lvs, routing | yes |
 | Die area | <= 27,516 um2 | 27,516 um2 | signoff goals | yes |
-| Instances | about 50,000 | 64,187 (54,978 after placement, 56,691 at synthesis), 6,318 of them hold buffers | scripts/count_cells.py | report |
-| Power, workload run | report | 96.4 mW (79.8 mW macros, 6.8 mW clock) | signoff power | report |
+| Instances | about 50,000 | 63,620 (56,691 at synthesis), 5,747 of them hold buffers | scripts/count_cells.py | report |
+| Power, workload run | report | 96.8 mW (79.8 mW macros, 7.2 mW clock) | signoff power | report |
 
 ## Open items
 
 Nothing stands in `signoff/pending`. What remains open or weak:
 
-- The instance count is 1.28 times the requirements' estimate of about
+- The instance count is 1.27 times the requirements' estimate of about
   50,000 (56,691 cells at synthesis, before any tree or hold buffer).
 - Review item C4 (`doc/design_review.rst`): axil_clk is matched to core_clk
   at the slow corner only, and the paths between the two meet hold with
   buffers.
-- The own clock-slew check (`scripts/check_clock_slew.py`) measures nothing,
-  because the SDC sets no clock-path slew limit; the 60 ps clock-pin limit
-  is judged by `signoff` alone (39.8 ps in run 09).
-- core_clk's insertion (345.9 ps at SS) is 4.1 ps inside its 350 ps target.
-- The ECO stage's own routed timing (the flow's constraints, its own
-  extraction) reported -24.6 ps of hold where sign-off reports +20.3 ps; the
-  difference was not traced, and the stage changes nothing by default.
+- Shift-mode skew at SS is 76.2 ps, 3.8 ps inside its 80 ps target (run 09:
+  65.5 ps), and the core tree stage's worst leaf was 19.1 ps from its mean
+  against the stage's 20 ps tolerance.
+- The root net of the core tree (`clkbuf_root_net`) stays above the tree
+  stage's 50 ps repair figure on placement parasitics (55.3 ps); routed, the
+  worst clock-tree pin reads 48.3 ps at SS.
+- Four surviving mutants (8, 25, 91 and 98) are answered by argument, not by
+  a test (specification section 14.1); the argument for 25 and 98 assumes
+  lane skew within the deskew range.
 - Timing, power and IR figures through the SRAM macros rest on typical-only
-  views.
-- The Liberty views have no arcs for the AXI4-Lite ports, because axil_clk is
-  generated inside the block; their budgets are in the SDC.
+  views. The hand-off models and timing read run-time copies of the kit's
+  sequential libraries without the ICG arc condition, as sign-off does.
 
-The hand-off views were built from run 09's database by `make handoff` and
-read back (`runs/09_handoff.txt`): GDS 77.8 MB, LEF 64.8 kB, netlist
-8.2 MB, scan chain description 1.3 MB, SDC 6.7 / 2.1 kB, SPEF 87.7 MB at each
-corner, Liberty 249.5 / 249.0 kB, Gray bus report 24.4 kB.
+The hand-off views were built from run 10's database by `make handoff` and
+read back (`runs/10_handoff.txt`): GDS 77.6 MB, LEF 64.8 kB, netlist
+8.1 MB, scan chain description 1.3 MB, plain SDC of 20.3 to 25.3 kB for
+each mode and corner, SPEF 87.5 MB at each corner, Liberty of 315.3 to
+323.4 kB for each mode and corner, Gray bus report 24.4 kB. The hand-off
+SDC gave sign-off's worst slack exactly in both modes at SS and FF, and
+every signal port has an arc in each model or is named with its reason.
 
 ## RTL freeze
 
@@ -107,12 +132,12 @@ KLayout, and Python 3 with pytest and docutils (Debian's `python3-pytest` and
 | `make ci` | The test command: model tests, own-check tests, lock, design, bench, coverage and mutants, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make bench` | The twelve testbench runs through `signoff` |
 | `make place` / `cts` / `route` | The flow stages of the release flow (default variant `base`) |
-| `make eco` | The shift-mode hold stage after the trees, routing, and the ECO stage, which reports the routed slack of each mode and corner |
+| `make eco` | The shift-mode hold stage after the trees, routing, and the ECO stage, which reports the routed slack of each mode and corner with the sign-off constraints |
 | `make final` | The flow to GDS, ECO stage included |
 | `make signoff` | `make final`, then `signoff run` and the project's own checks |
-| `make handoff` | GDS, netlist with chain description, SDC by mode, SPEF and Liberty at SS and FF, LEF and the Gray bus report in `build/handoff/`, each read back by a second tool |
+| `make handoff` | GDS, netlist with chain description, plain SDC and Liberty by mode at SS and FF, SPEF, LEF and the Gray bus report in `build/handoff/`, each read back, the SDC timed against sign-off and every signal port checked for an arc |
 
-The sign-off figures of run 09 are recorded in `runs/signoff.csv` (written by `signoff run --record` on run 09's database). CI (`.ci/run`) passed on a clean clone of commit 51e767b with an empty HOME in 10.8 minutes, alongside run 09. `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
+The sign-off figures of run 10 are recorded in `runs/signoff.csv` (written by `signoff run --record` on run 10's database). CI (`.ci/run`) passed on a clean clone of commit 2b2411c with an empty HOME in 17.2 minutes, alongside run 10. `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
 is 4 (doc/spec.rst, section 10.4). Trial variants of the flow (c, e, p and x
 in `runs/04_clock_structure.rst`) ran by hand on copies of a placed or
 routed database and are not part of the Makefile.
