@@ -1,15 +1,19 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# check_cells.py    SLVT share, instance count and utilization of dpin
+# check_cells.py    SLVT share, instances, hold buffers and utilization of dpin
 # -----------------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import re
+import shutil
+import subprocess
 import sys
 import tomllib
 
 from check_clocks import ROOT, RESULTS, REPORTS, CheckError, check_inputs, repository_path, run_openroad
+from count_cells import CLASSES
 
 LIMITS = "signoff/dpin.limits.toml"
 
@@ -20,6 +24,8 @@ LIMITS = "signoff/dpin.limits.toml"
 SLVT_LIMIT        = 0.35
 INSTANCE_ESTIMATE = 50000
 CEILING_FACTOR    = 1.5
+INSTANCE_BAR      = 60000
+HOLD_BAR          = 2000
 
 # Physical-only cells, by LEF class and by name
 PHYSICAL_TYPES = re.compile(r"^(CORE_WELLTAP|CORE_SPACER|CORE_ANTENNACELL|ENDCAP.*)$")
@@ -145,7 +151,61 @@ def judge_cells(core, blockages, masters, ceiling):
         failures.append(f"SLVT share {100 * result['share']:.1f}% over {100 * SLVT_LIMIT:.0f}%")
     if instances > result["ceiling"]:
         failures.append(f"{instances} instances over {result['ceiling']:.0f} ({CEILING_FACTOR} x cells)")
+    if instances > INSTANCE_BAR:
+        failures.append(f"{instances} instances over {INSTANCE_BAR}")
     return result, failures
+
+
+# -----------------------------------------------------------------------------
+# Hold buffers
+# -----------------------------------------------------------------------------
+
+COUNT_SCRIPT = os.path.join(ROOT, "scripts", "count_cells.py")
+
+
+def run_count(odb, work):
+    openroad = os.environ.get("OPENROAD") or shutil.which("openroad")
+    if not openroad:
+        raise CheckError("openroad is not installed")
+    os.makedirs(work, exist_ok=True)
+    counts = os.path.join(work, "hold_buffers.json")
+    log = os.path.join(work, "hold_buffers.log")
+
+    # Remove the last run's figures first, so that a session that stops
+    # early cannot pass on them.
+    if os.path.exists(counts):
+        os.remove(counts)
+
+    command = [openroad, "-python", "-exit", COUNT_SCRIPT, "--odb", odb, "--json", counts]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    with open(log, "w") as handle:
+        handle.write(result.stdout)
+        handle.write(result.stderr)
+    if result.returncode != 0 or not os.path.isfile(counts):
+        raise CheckError(f"count_cells.py stopped with status {result.returncode}, see {log}")
+    with open(counts) as handle:
+        return handle.read()
+
+
+def parse_holds(text):
+    try:
+        classes = json.loads(text)["hold"]
+        holds = {name: int(classes[name]["buffers"]) for name in CLASSES}
+    except json.JSONDecodeError as error:
+        raise CheckError(f"hold buffer counts not parsed: {error}")
+    except KeyError as error:
+        raise CheckError(f"no hold buffer count for {error}")
+    except (TypeError, ValueError) as error:
+        raise CheckError(f"hold buffer count not a number: {error}")
+    return holds
+
+
+def judge_holds(holds):
+    total = sum(holds.values())
+    failures = []
+    if total > HOLD_BAR:
+        failures.append(f"{total} hold buffers over {HOLD_BAR}")
+    return total, failures
 
 
 def read_ceiling(path):
@@ -162,8 +222,8 @@ def print_table(result):
         ("SLVT cells", f"{result['slvt']}", "master name ends in _SL"),
         ("SLVT share", f"{100 * result['share']:.1f}%", f"limit {100 * SLVT_LIMIT:.0f}% (by area {100 * result['share_area']:.1f}%)"),
         ("macros", f"{result['macros']}", ""),
-        ("instances", f"{result['instances']}", f"{result['ratio']:.2f} x the {INSTANCE_ESTIMATE} estimate, "
-                                                 f"ceiling {result['ceiling']:.0f}"),
+        ("instances", f"{result['instances']}", f"bar {INSTANCE_BAR}, {result['ratio']:.2f} x the "
+                                                 f"{INSTANCE_ESTIMATE} estimate, ceiling {result['ceiling']:.0f}"),
         ("tap, fill, decap", f"{result['physical']}", "not counted"),
         ("unplaced", f"{result['unplaced']}", "not counted"),
         ("cell area", f"{result['standard_area']:.1f}", "um2"),
@@ -175,17 +235,24 @@ def print_table(result):
         print(f"{name:<18} {value:>10}  {note}")
 
 
+def print_holds(holds, total):
+    for name, count in holds.items():
+        print(f"{'hold, ' + name:<18} {count:>10}")
+    print(f"{'hold buffers':<18} {total:>10}  bar {HOLD_BAR}, every class")
+
+
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description="SLVT share, instance count and utilization of dpin")
+    parser = argparse.ArgumentParser(description="SLVT share, instances, hold buffers and utilization of dpin")
     parser.add_argument("--odb", default=os.path.join(RESULTS, "6_final.odb"))
     parser.add_argument("--limits", default=LIMITS)
     parser.add_argument("--work", default=os.path.join(REPORTS, "sessions"))
     arguments = parser.parse_args(argv)
     odb = repository_path(arguments.odb)
+    work = repository_path(arguments.work)
 
     failures = []
     result = None
@@ -193,13 +260,25 @@ def main(argv=None):
         ceiling = read_ceiling(repository_path(arguments.limits))
         check_inputs(odb)
         print(f"database    {os.path.relpath(odb, ROOT)}")
-        output = run_openroad(f"read_db {{{odb}}}\n{CELLS_TCL}", repository_path(arguments.work), "cells", 1)
+        output = run_openroad(f"read_db {{{odb}}}\n{CELLS_TCL}", work, "cells", 1)
         result, failures = judge_cells(*parse_cells(output), ceiling)
     except CheckError as error:
         failures.append(f"cannot run: {error}")
 
+    holds = None
+    try:
+        check_inputs(odb)
+        holds = parse_holds(run_count(odb, work))
+        total, hold_failures = judge_holds(holds)
+        failures.extend(hold_failures)
+    except CheckError as error:
+        failures.append(f"cannot count hold buffers: {error}")
+
     if result:
         print_table(result)
+    if holds:
+        print_holds(holds, total)
+    if result or holds:
         print()
     for failure in failures:
         print(f"FAIL  {failure}")

@@ -2,6 +2,7 @@
 # test_own_checks.py    The sign-off scripts fail on bad inputs
 # -----------------------------------------------------------------------------
 
+import json
 import os
 import shutil
 import subprocess
@@ -17,6 +18,7 @@ import check_cells
 import check_clock_slew
 import check_clocks
 import check_gray
+import count_cells
 
 
 def case_text(*parts):
@@ -95,6 +97,88 @@ def test_cells_output_without_end_fails():
     text = case_text("cells_bad", "cells.txt").replace("END 7", "")
     with pytest.raises(check_cells.CheckError, match="no END line"):
         check_cells.parse_cells(text)
+
+
+def bar_case_cells(text=None):
+    core, blockages, masters = check_cells.parse_cells(text or case_text("cells_bars", "cells.txt"))
+    ceiling = check_cells.read_ceiling(os.path.join(CASES, "cells_bars", "limits.toml"))
+    return check_cells.judge_cells(core, blockages, masters, ceiling)
+
+
+def bar_case_holds(**changes):
+    counts = json.loads(case_text("cells_bars", "holds.json"))
+    for name, value in changes.items():
+        if value is None:
+            del counts["hold"][name]
+        else:
+            counts["hold"][name]["buffers"] = value
+    return json.dumps(counts)
+
+
+def test_cells_at_instance_bar_pass():
+    result, failures = bar_case_cells()
+    assert result["instances"] == check_cells.INSTANCE_BAR == 60000
+    assert failures == []
+
+
+def test_cells_over_instance_bar_fail():
+    text = case_text("cells_bars", "cells.txt").replace("17990 0", "17991 0")
+    result, failures = bar_case_cells(text)
+    assert failures == ["60001 instances over 60000"]
+
+
+def test_hold_buffers_at_bar_pass():
+    holds = check_cells.parse_holds(bar_case_holds())
+    assert list(holds) == list(count_cells.CLASSES)
+    assert check_cells.judge_holds(holds) == (2000, [])
+    assert check_cells.HOLD_BAR == 2000
+
+
+def test_hold_buffers_over_bar_fail():
+    holds = check_cells.parse_holds(bar_case_holds(other=301))
+    assert check_cells.judge_holds(holds) == (2001, ["2001 hold buffers over 2000"])
+
+
+def test_hold_buffers_without_a_class_fail():
+    with pytest.raises(check_cells.CheckError, match="no hold buffer count for 'lane inputs'"):
+        check_cells.parse_holds(bar_case_holds(**{"lane inputs": None}))
+
+
+def run_cells_check(monkeypatch, capsys, tmp_path, cells, holds):
+    monkeypatch.setattr(check_cells, "check_inputs", lambda *paths: None)
+    monkeypatch.setattr(check_cells, "run_openroad", lambda *arguments: cells)
+    monkeypatch.setattr(check_cells, "run_count", lambda *arguments: holds)
+    status = check_cells.main(["--odb", str(tmp_path / "6_final.odb"), "--work", str(tmp_path),
+                               "--limits", os.path.join(CASES, "cells_bars", "limits.toml")])
+    return status, capsys.readouterr().out
+
+
+def test_cells_check_at_bars_passes(monkeypatch, capsys, tmp_path):
+    status, output = run_cells_check(monkeypatch, capsys, tmp_path,
+                                     case_text("cells_bars", "cells.txt"), bar_case_holds())
+    assert status == 0
+    assert "bar 60000" in output
+    assert "bar 2000" in output
+    assert "hold, lane inputs" in output
+    assert "check_cells: PASS" in output
+
+
+def test_cells_check_over_bars_fails(monkeypatch, capsys, tmp_path):
+    cells = case_text("cells_bars", "cells.txt").replace("17990 0", "17991 0")
+    status, output = run_cells_check(monkeypatch, capsys, tmp_path, cells, bar_case_holds(other=301))
+    assert status == 1
+    assert "FAIL  60001 instances over 60000" in output
+    assert "FAIL  2001 hold buffers over 2000" in output
+    assert "check_cells: FAIL" in output
+
+
+def test_hold_count_session_failure_fails(monkeypatch, tmp_path):
+    stale = tmp_path / "hold_buffers.json"
+    stale.write_text(bar_case_holds())
+    monkeypatch.setenv("OPENROAD", shutil.which("false"))
+    with pytest.raises(check_cells.CheckError, match="count_cells.py stopped with status 1"):
+        check_cells.run_count(str(tmp_path / "6_final.odb"), str(tmp_path))
+    assert not stale.exists()
 
 
 # -----------------------------------------------------------------------------
