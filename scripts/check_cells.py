@@ -16,6 +16,7 @@ from check_clocks import ROOT, RESULTS, REPORTS, CheckError, check_inputs, repos
 from count_cells import CLASSES
 
 LIMITS = "signoff/dpin.limits.toml"
+CLOCKS = os.path.join("build", "signoff", "dpin", "timing", "func", "SS", "sta.tsv")
 
 # -----------------------------------------------------------------------------
 # Targets
@@ -163,7 +164,7 @@ def judge_cells(core, blockages, masters, ceiling):
 COUNT_SCRIPT = os.path.join(ROOT, "scripts", "count_cells.py")
 
 
-def run_count(odb, work):
+def run_count(odb, clocks, work):
     openroad = os.environ.get("OPENROAD") or shutil.which("openroad")
     if not openroad:
         raise CheckError("openroad is not installed")
@@ -176,7 +177,7 @@ def run_count(odb, work):
     if os.path.exists(counts):
         os.remove(counts)
 
-    command = [openroad, "-python", "-exit", COUNT_SCRIPT, "--odb", odb, "--json", counts]
+    command = [openroad, "-python", "-exit", COUNT_SCRIPT, "--odb", odb, "--clocks", clocks, "--json", counts]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     with open(log, "w") as handle:
         handle.write(result.stdout)
@@ -189,13 +190,17 @@ def run_count(odb, work):
 
 def parse_holds(text):
     try:
-        classes = json.loads(text)["hold"]
+        figures = json.loads(text)
+        missing = figures.get("hold_not_computed")
+        if missing:
+            raise CheckError(f"hold classes not computed: {', '.join(missing)}")
+        classes = figures["hold"]
         holds = {name: int(classes[name]["buffers"]) for name in CLASSES}
     except json.JSONDecodeError as error:
         raise CheckError(f"hold buffer counts not parsed: {error}")
     except KeyError as error:
         raise CheckError(f"no hold buffer count for {error}")
-    except (TypeError, ValueError) as error:
+    except (AttributeError, TypeError, ValueError) as error:
         raise CheckError(f"hold buffer count not a number: {error}")
     return holds
 
@@ -249,6 +254,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="SLVT share, instances, hold buffers and utilization of dpin")
     parser.add_argument("--odb", default=os.path.join(RESULTS, "6_final.odb"))
     parser.add_argument("--limits", default=LIMITS)
+    parser.add_argument("--clocks", default=CLOCKS, help="sign-off sta.tsv of func at SS, for the axil-core class")
     parser.add_argument("--work", default=os.path.join(REPORTS, "sessions"))
     arguments = parser.parse_args(argv)
     odb = repository_path(arguments.odb)
@@ -267,8 +273,9 @@ def main(argv=None):
 
     holds = None
     try:
-        check_inputs(odb)
-        holds = parse_holds(run_count(odb, work))
+        clocks = repository_path(arguments.clocks)
+        check_inputs(odb, clocks)
+        holds = parse_holds(run_count(odb, clocks, work))
         total, hold_failures = judge_holds(holds)
         failures.extend(hold_failures)
     except CheckError as error:

@@ -34,7 +34,9 @@ HOLD_NAME = re.compile(r"^hold\d+$")
 PREFIX    = re.compile(r"^([A-Za-z]+(?:_[A-Za-z]+)*)(?:_?\d|$)")
 SYNTHESIS = "(synthesis)"
 
-CLASSES = ("SRAM inputs", "scan paths", "lane inputs", "other")
+CLASSES   = ("SRAM inputs", "scan paths", "axil-core", "lane inputs", "other")
+AXIL_CORE = "axil-core"
+DOMAINS   = ("axil_clk", "core_clk")
 
 # -----------------------------------------------------------------------------
 # Netlist
@@ -50,6 +52,7 @@ class Netlist:
         self.loads   = {}
         self.drivers = {}
         self.ports   = {}
+        self.clock_nets = set()
 
     def add_cell(self, name, master, lef_type="CORE", block=False, inputs=None, outputs=None):
         self.masters[name] = master
@@ -98,7 +101,128 @@ def load_netlist(path):
         net = bterm.getNet()
         if net is not None and bterm.getSigType() not in ("POWER", "GROUND"):
             netlist.add_port(bterm.getName(), bterm.getIoType(), net.getName())
+
+    for net in block.getNets():
+        if net.getSigType() == "CLOCK":
+            netlist.clock_nets.add(net.getName())
     return netlist
+
+
+# -----------------------------------------------------------------------------
+# Register clocks from sign-off timing
+# -----------------------------------------------------------------------------
+
+class ClocksError(Exception):
+    pass
+
+
+def plain_name(name):
+    """Instance name as STA prints it, without the escapes that the database keeps."""
+    return name.replace("\\", "")
+
+
+def read_sinks(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise ClocksError(f"cannot read clocks file {path}: {error}")
+
+    sinks = {}
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if fields[0] != "sink":
+            continue
+        if len(fields) < 3 or "/" not in fields[2] or not fields[1]:
+            raise ClocksError(f"{path}:{number}: sink line not parsed: {line}")
+        instance, pin = fields[2].rsplit("/", 1)
+        row = sinks.setdefault(instance, {"pin": pin, "clocks": set()})
+        if row["pin"] != pin:
+            raise ClocksError(f"{path}:{number}: {instance} has clock pins {row['pin']} and {pin}")
+        row["clocks"].add(fields[1])
+    if not sinks:
+        raise ClocksError(f"no sink lines in clocks file {path}")
+    for clock in DOMAINS:
+        if not any(clock in row["clocks"] for row in sinks.values()):
+            raise ClocksError(f"no {clock} sink in clocks file {path}")
+    return sinks
+
+
+class Domains:
+    """Clocks of the registers in front of and behind every net, through
+    combinational logic, stopping at registers, macros, ports and clock nets."""
+
+    def __init__(self, netlist, sinks):
+        self.netlist = netlist
+        self.registers = {}
+        for name in netlist.masters:
+            row = sinks.get(plain_name(name))
+            if row:
+                self.registers[name] = row
+        self.unmatched = sorted(set(sinks) - {plain_name(name) for name in self.registers})
+        self.launch_memo = {}
+        self.capture_memo = {}
+
+    def launch_step(self, net):
+        below, clocks = [], set()
+        if net in self.netlist.clock_nets:
+            return below, clocks
+        for driver in self.netlist.drivers.get(net, []):
+            if driver in self.registers:
+                clocks |= self.registers[driver]["clocks"]
+            elif self.netlist.masters[driver] not in self.netlist.blocks:
+                below.extend(source for _, source in self.netlist.inputs.get(driver, []))
+        return below, clocks
+
+    def capture_step(self, net):
+        below, clocks = [], set()
+        if net in self.netlist.clock_nets:
+            return below, clocks
+        for load, pin in self.netlist.loads.get(net, []):
+            if load in self.registers:
+                if pin != self.registers[load]["pin"]:
+                    clocks |= self.registers[load]["clocks"]
+            elif self.netlist.masters[load] not in self.netlist.blocks:
+                below.extend(output for _, output in self.netlist.outputs.get(load, []))
+        return below, clocks
+
+    @staticmethod
+    def cone(start, memo, step):
+        # Depth-first without recursion, since logic cones run deep. A net
+        # on the stack counts as empty when it is met again, which only a
+        # combinational loop can cause.
+        stack = [(start, False)]
+        while stack:
+            net, finished = stack.pop()
+            if finished:
+                below, clocks = step(net)
+                for other in below:
+                    clocks |= memo[other]
+                memo[net] = frozenset(clocks)
+            elif net not in memo:
+                memo[net] = frozenset()
+                stack.append((net, True))
+                below, _ = step(net)
+                stack.extend((other, False) for other in below if other not in memo)
+        return memo[start]
+
+    def launch(self, net):
+        return self.cone(net, self.launch_memo, self.launch_step)
+
+    def capture(self, net):
+        return self.cone(net, self.capture_memo, self.capture_step)
+
+    def crosses(self, name):
+        """Whether a cell sits on a path from a register of one domain clock
+        to a register of the other, in either direction."""
+        launch = set()
+        for _, net in self.netlist.inputs.get(name, []):
+            launch |= self.launch(net)
+        capture = set()
+        for _, net in self.netlist.outputs.get(name, []):
+            capture |= self.capture(net)
+        first, second = DOMAINS
+        return (first in launch and second in capture) or (second in launch and first in capture)
 
 
 # -----------------------------------------------------------------------------
@@ -189,12 +313,14 @@ def reaches_lane_port(netlist, start):
     return False
 
 
-def classify_hold(netlist, name):
+def classify_hold(netlist, name, domains=None):
     loads = chain_loads(netlist, name)
     if any(netlist.masters[load] in netlist.blocks for load, _ in loads):
         return "SRAM inputs"
     if any(SCAN_FLOP.match(netlist.masters[load]) and pin == SCAN_PIN for load, pin in loads):
         return "scan paths"
+    if domains is not None and domains.crosses(name):
+        return AXIL_CORE
     if reaches_lane_port(netlist, name):
         return "lane inputs"
     return "other"
@@ -208,24 +334,28 @@ def chain_start(netlist, name):
     return True
 
 
-def count_holds(netlist):
-    classes = {name: {"buffers": 0, "chains": 0} for name in CLASSES}
-    for name in netlist.masters:
-        if not is_hold(netlist, name):
-            continue
-        row = classes[classify_hold(netlist, name)]
+def hold_classes(netlist, domains=None):
+    return {name: classify_hold(netlist, name, domains) for name in netlist.masters if is_hold(netlist, name)}
+
+
+def count_holds(netlist, domains=None):
+    names = [name for name in CLASSES if domains is not None or name != AXIL_CORE]
+    classes = {name: {"buffers": 0, "chains": 0} for name in names}
+    for name, group in hold_classes(netlist, domains).items():
+        row = classes[group]
         row["buffers"] += 1
         if chain_start(netlist, name):
             row["chains"] += 1
     return classes
 
 
-def summarize(netlist):
-    holds = count_holds(netlist)
+def summarize(netlist, domains=None):
+    holds = count_holds(netlist, domains)
     prefixes = count_prefixes(netlist)
     return {
         "instances": count_instances(netlist),
         "hold":      holds,
+        "hold_not_computed": [] if domains is not None else [AXIL_CORE],
         "hold_total": {key: sum(row[key] for row in holds.values()) for key in ("buffers", "chains")},
         "prefixes":  prefixes,
         "prefix_total": {key: sum(row[key] for row in prefixes.values()) for key in ("buffers", "inverters")},
@@ -252,6 +382,8 @@ def print_tables(summary):
     print(f"{'hold buffers':<22} {'buffers':>8} {'chains':>8}")
     for label, row in summary["hold"].items():
         print(f"{label:<22} {row['buffers']:>8} {row['chains']:>8}")
+    for label in summary["hold_not_computed"]:
+        print(f"{label:<22} {'-':>8} {'-':>8}  not computed, no --clocks given")
     total = summary["hold_total"]
     print(f"{'total':<22} {total['buffers']:>8} {total['chains']:>8}")
     print()
@@ -263,6 +395,23 @@ def print_tables(summary):
     print(f"{'total':<22} {total['buffers']:>8} {total['inverters']:>10}")
 
 
+def write_classes(netlist, domains, path):
+    """Every instance with its master, hold class and whether it drives a clock net."""
+    holds = hold_classes(netlist, domains)
+    clock_drivers = {driver for net in netlist.clock_nets for driver in netlist.drivers.get(net, [])}
+    names = {}
+    for name in netlist.masters:
+        names.setdefault(plain_name(name), []).append(name)
+    clashes = [plain for plain, group in names.items() if len(group) > 1]
+    if clashes:
+        raise RuntimeError(f"{len(clashes)} instance names clash once their escapes are removed")
+    with open(path, "w") as handle:
+        handle.write("instance\tmaster\thold_class\tclock_driver\n")
+        for name, master in netlist.masters.items():
+            driver = 1 if name in clock_drivers else 0
+            handle.write(f"{plain_name(name)}\t{master}\t{holds.get(name, '-')}\t{driver}\n")
+
+
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
@@ -271,7 +420,23 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Instance count and hold buffers by class")
     parser.add_argument("--odb", required=True, help="OpenROAD database")
     parser.add_argument("--json", help="figures as JSON")
+    parser.add_argument("--clocks", help="sign-off sta.tsv whose sink lines give each register's clock")
+    parser.add_argument("--classes-out", help="TSV of every instance with its hold class (needs --clocks)")
     arguments = parser.parse_args(argv)
+
+    if arguments.classes_out and not arguments.clocks:
+        print("count_cells: --classes-out needs --clocks, so that every hold class is known", file=sys.stderr)
+        return 1
+
+    # Read the clocks before the database, so that a bad file stops the run
+    # at once and never leaves a count without the axil-core class.
+    sinks = None
+    if arguments.clocks:
+        try:
+            sinks = read_sinks(arguments.clocks)
+        except ClocksError as error:
+            print(f"count_cells: {error}", file=sys.stderr)
+            return 1
 
     if not os.path.isfile(arguments.odb) or not os.access(arguments.odb, os.R_OK):
         print(f"count_cells: cannot read {arguments.odb}", file=sys.stderr)
@@ -282,19 +447,30 @@ def main(argv=None):
         print(f"count_cells: cannot read {arguments.odb}: {error}", file=sys.stderr)
         return 1
 
-    summary = summarize(netlist)
+    domains = None
+    if sinks is not None:
+        domains = Domains(netlist, sinks)
+        if domains.unmatched:
+            print(f"count_cells: {len(domains.unmatched)} registers of {arguments.clocks} are not in "
+                  f"{arguments.odb}, first {domains.unmatched[0]}", file=sys.stderr)
+            return 1
+
+    summary = summarize(netlist, domains)
     print(f"database               {arguments.odb}")
+    print(f"clocks                 {arguments.clocks or 'not given, axil-core class not computed'}")
     print()
     print_tables(summary)
 
-    if arguments.json:
-        try:
+    try:
+        if arguments.json:
             with open(arguments.json, "w") as handle:
-                json.dump({"database": arguments.odb, **summary}, handle, indent=2)
+                json.dump({"database": arguments.odb, "clocks": arguments.clocks, **summary}, handle, indent=2)
                 handle.write("\n")
-        except OSError as error:
-            print(f"count_cells: cannot write {arguments.json}: {error}", file=sys.stderr)
-            return 1
+        if arguments.classes_out:
+            write_classes(netlist, domains, arguments.classes_out)
+    except (OSError, RuntimeError) as error:
+        print(f"count_cells: cannot write figures: {error}", file=sys.stderr)
+        return 1
     return 0
 
 

@@ -9,6 +9,7 @@ OWN_SPEF    ?= $(OWN_ODB:.odb=.spef)
 OWN_NETLIST ?= $(OWN_RESULTS)/6_final.v
 OWN_CHAINS  ?= $(OWN_RESULTS)/scan_chains.json
 OWN_REPORTS ?= build/reports
+OWN_CLOCKS  ?= build/signoff/dpin/timing/func/SS/sta.tsv
 OWN_THREADS ?= 4
 
 OWN_CHECKS = check-clocks check-gray check-cells check-clock-slew sim-xprop sim-scan
@@ -37,7 +38,7 @@ check-gray:
 	$(PYTHON) scripts/check_gray.py $(OWN_TIMING) --report $(OWN_REPORTS)/gray_buses.txt
 
 check-cells:
-	$(PYTHON) scripts/check_cells.py --odb $(OWN_ODB) --work $(OWN_REPORTS)/sessions
+	$(PYTHON) scripts/check_cells.py --odb $(OWN_ODB) --clocks $(OWN_CLOCKS) --work $(OWN_REPORTS)/sessions
 
 check-clock-slew:
 	$(PYTHON) scripts/check_clock_slew.py $(OWN_TIMING)

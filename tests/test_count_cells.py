@@ -10,6 +10,7 @@ import sys
 import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
 SCRIPT = os.path.join(ROOT, "scripts", "count_cells.py")
 OPENROAD = shutil.which("openroad")
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
@@ -22,6 +23,7 @@ FLOP     = "DFFHQNx1_ASAP7_75t_R"
 SCAN     = "SDFHx4_ASAP7_75t_R"
 GATE     = "NAND2xp5_ASAP7_75t_R"
 MACRO    = "fakeregfile_64x64"
+GATE_CELL = "ICGx1_ASAP7_75t_R"
 
 
 def sample_netlist():
@@ -109,6 +111,96 @@ def test_hold_summary():
         "lane inputs": {"buffers": 2, "chains": 1},
         "other":       {"buffers": 2, "chains": 2},
     }
+    assert count_cells.summarize(sample_netlist())["hold_not_computed"] == ["axil-core"]
+
+
+# -----------------------------------------------------------------------------
+# Hold buffers between axil_clk and core_clk
+# -----------------------------------------------------------------------------
+
+def domain_netlist():
+    netlist = count_cells.Netlist()
+    netlist.clock_nets.update({"axil_clk", "core_clk", "gated_clk"})
+
+    # axil register through a gate and two hold buffers to a core register
+    netlist.add_cell("u_regs.control_q", FLOP, inputs={"D": "control_d", "CLK": "axil_clk"},
+                     outputs={"QN": "control_q"})
+    netlist.add_cell("_0300_", GATE, inputs={"A": "control_q", "B": "status_q"}, outputs={"Y": "control_y"})
+    netlist.add_cell("hold1", BUFFER, inputs={"A": "control_y"}, outputs={"Y": "control_h"})
+    netlist.add_cell("hold2", BUFFER, inputs={"A": "control_h"}, outputs={"Y": "mode_d"})
+    netlist.add_cell("u_core.mode_q\\[0\\]", FLOP, inputs={"D": "mode_d", "CLK": "core_clk"},
+                     outputs={"QN": "mode_q"})
+
+    # core register through a hold buffer, an inverter and a gate to an axil register
+    netlist.add_cell("u_core.status_q", FLOP, inputs={"D": "mode_q", "CLK": "core_clk"},
+                     outputs={"QN": "status_q"})
+    netlist.add_cell("hold3", BUFFER, inputs={"A": "status_q"}, outputs={"Y": "status_h"})
+    netlist.add_cell("_0301_", INVERTER, inputs={"A": "status_h"}, outputs={"Y": "status_n"})
+    netlist.add_cell("_0302_", GATE, inputs={"A": "status_n", "B": "control_q"}, outputs={"Y": "rdata_d"})
+    netlist.add_cell("u_regs.rdata_q", FLOP, inputs={"D": "rdata_d", "CLK": "axil_clk"})
+
+    # core to core, axil to a core scan input, and axil through a clock gate
+    netlist.add_cell("hold4", BUFFER, inputs={"A": "mode_q"}, outputs={"Y": "mode_h"})
+    netlist.add_cell("u_core.next_q", FLOP, inputs={"D": "mode_h", "CLK": "core_clk"})
+    netlist.add_cell("hold5", BUFFER, inputs={"A": "control_q"}, outputs={"Y": "scan_h"})
+    netlist.add_cell("u_core.scan_q", SCAN, inputs={"SI": "scan_h", "CLK": "core_clk"})
+    netlist.add_cell("hold6", BUFFER, inputs={"A": "control_q"}, outputs={"Y": "enable_h"})
+    netlist.add_cell("u_core.u_gate.u_icg", GATE_CELL, inputs={"ENA": "enable_h", "CLK": "core_clk"},
+                     outputs={"GCLK": "gated_clk"})
+    netlist.add_cell("u_core.gated_q", FLOP, inputs={"D": "mode_q", "CLK": "gated_clk"})
+    return netlist
+
+
+def domain_case():
+    netlist = domain_netlist()
+    sinks = count_cells.read_sinks(os.path.join(CASES, "cells_axil", "sta.tsv"))
+    return netlist, count_cells.Domains(netlist, sinks)
+
+
+def test_axil_core_both_directions():
+    netlist, domains = domain_case()
+    assert domains.unmatched == []
+    expected = {
+        "hold1": "axil-core",
+        "hold2": "axil-core",
+        "hold3": "axil-core",
+        "hold4": "other",
+        "hold5": "scan paths",
+        "hold6": "other",
+    }
+    for name, group in expected.items():
+        assert count_cells.classify_hold(netlist, name, domains) == group, name
+    assert count_cells.classify_hold(netlist, "hold1") == "other"
+
+
+def test_axil_core_summary():
+    netlist, domains = domain_case()
+    summary = count_cells.summarize(netlist, domains)
+    assert list(summary["hold"]) == list(count_cells.CLASSES)
+    assert summary["hold"]["axil-core"] == {"buffers": 3, "chains": 2}
+    assert summary["hold_not_computed"] == []
+    assert summary["hold_total"] == {"buffers": 6, "chains": 5}
+
+
+def test_clock_sinks_not_in_database_are_listed():
+    sinks = count_cells.read_sinks(os.path.join(CASES, "cells_axil", "sta.tsv"))
+    domains = count_cells.Domains(sample_netlist(), sinks)
+    assert "u_regs.control_q" in domains.unmatched
+
+
+def test_clocks_file_missing_or_without_sinks_fails(tmp_path):
+    with pytest.raises(count_cells.ClocksError, match="cannot read clocks file"):
+        count_cells.read_sinks(str(tmp_path / "absent.tsv"))
+    with pytest.raises(count_cells.ClocksError, match="no sink lines"):
+        count_cells.read_sinks(os.path.join(CASES, "cells_axil", "no_sinks.tsv"))
+    core_only = tmp_path / "core_only.tsv"
+    core_only.write_text("sink\tcore_clk\tu_core.next_q/CLK\t0.29\n")
+    with pytest.raises(count_cells.ClocksError, match="no axil_clk sink"):
+        count_cells.read_sinks(str(core_only))
+    cut = tmp_path / "cut.tsv"
+    cut.write_text("sink\taxil_clk\n")
+    with pytest.raises(count_cells.ClocksError, match="sink line not parsed"):
+        count_cells.read_sinks(str(cut))
 
 
 # -----------------------------------------------------------------------------
@@ -157,6 +249,20 @@ def test_missing_database_fails(tmp_path):
     assert result.returncode != 0
     assert f"cannot read {path}" in result.stderr
     assert not (tmp_path / "counts.json").exists()
+
+
+def test_missing_clocks_file_fails(tmp_path):
+    clocks = tmp_path / "sta.tsv"
+    result = run_script("--odb", str(tmp_path / "6_final.odb"), "--clocks", str(clocks),
+                        "--json", str(tmp_path / "counts.json"))
+    assert result.returncode != 0
+    assert f"cannot read clocks file {clocks}" in result.stderr
+    assert not (tmp_path / "counts.json").exists()
+
+
+def test_classes_out_without_clocks_fails(tmp_path):
+    status = count_cells.main(["--odb", str(tmp_path / "6_final.odb"), "--classes-out", str(tmp_path / "c.tsv")])
+    assert status == 1
 
 
 def test_unreadable_database_fails(tmp_path):

@@ -144,12 +144,19 @@ def test_hold_buffers_without_a_class_fail():
         check_cells.parse_holds(bar_case_holds(**{"lane inputs": None}))
 
 
-def run_cells_check(monkeypatch, capsys, tmp_path, cells, holds):
+def test_hold_buffers_without_axil_core_fail():
+    counts = json.loads(bar_case_holds(**{"axil-core": None}))
+    counts["hold_not_computed"] = ["axil-core"]
+    with pytest.raises(check_cells.CheckError, match="hold classes not computed: axil-core"):
+        check_cells.parse_holds(json.dumps(counts))
+
+
+def run_cells_check(monkeypatch, capsys, tmp_path, cells, holds, *options):
     monkeypatch.setattr(check_cells, "check_inputs", lambda *paths: None)
     monkeypatch.setattr(check_cells, "run_openroad", lambda *arguments: cells)
     monkeypatch.setattr(check_cells, "run_count", lambda *arguments: holds)
     status = check_cells.main(["--odb", str(tmp_path / "6_final.odb"), "--work", str(tmp_path),
-                               "--limits", os.path.join(CASES, "cells_bars", "limits.toml")])
+                               "--limits", os.path.join(CASES, "cells_bars", "limits.toml"), *options])
     return status, capsys.readouterr().out
 
 
@@ -160,6 +167,7 @@ def test_cells_check_at_bars_passes(monkeypatch, capsys, tmp_path):
     assert "bar 60000" in output
     assert "bar 2000" in output
     assert "hold, lane inputs" in output
+    assert "hold, axil-core" in output
     assert "check_cells: PASS" in output
 
 
@@ -177,8 +185,41 @@ def test_hold_count_session_failure_fails(monkeypatch, tmp_path):
     stale.write_text(bar_case_holds())
     monkeypatch.setenv("OPENROAD", shutil.which("false"))
     with pytest.raises(check_cells.CheckError, match="count_cells.py stopped with status 1"):
-        check_cells.run_count(str(tmp_path / "6_final.odb"), str(tmp_path))
+        check_cells.run_count(str(tmp_path / "6_final.odb"), str(tmp_path / "sta.tsv"), str(tmp_path))
     assert not stale.exists()
+
+
+def test_hold_count_always_gets_clocks(monkeypatch, capsys, tmp_path):
+    commands = []
+
+    def count(command, **options):
+        commands.append(command)
+        return subprocess.CompletedProcess(command, 1, "", "")
+
+    monkeypatch.setattr(check_cells, "check_inputs", lambda *paths: None)
+    monkeypatch.setattr(check_cells, "run_openroad", lambda *arguments: case_text("cells_bars", "cells.txt"))
+    monkeypatch.setattr(check_cells.subprocess, "run", count)
+    monkeypatch.setenv("OPENROAD", "openroad")
+    check_cells.main(["--odb", str(tmp_path / "6_final.odb"), "--work", str(tmp_path),
+                      "--limits", os.path.join(CASES, "cells_bars", "limits.toml")])
+    clocks = commands[0][commands[0].index("--clocks") + 1]
+    assert clocks == os.path.join(check_cells.ROOT, check_cells.CLOCKS)
+
+    check_cells.main(["--odb", str(tmp_path / "6_final.odb"), "--work", str(tmp_path),
+                      "--limits", os.path.join(CASES, "cells_bars", "limits.toml"),
+                      "--clocks", str(tmp_path / "other.tsv")])
+    assert commands[1][commands[1].index("--clocks") + 1] == str(tmp_path / "other.tsv")
+
+
+def test_cells_check_without_clocks_file_fails(monkeypatch, capsys, tmp_path):
+    monkeypatch.setattr(check_cells, "run_openroad", lambda *arguments: case_text("cells_bars", "cells.txt"))
+    odb = tmp_path / "6_final.odb"
+    odb.write_text("")
+    status = check_cells.main(["--odb", str(odb), "--work", str(tmp_path), "--clocks", str(tmp_path / "sta.tsv"),
+                               "--limits", os.path.join(CASES, "cells_bars", "limits.toml")])
+    output = capsys.readouterr().out
+    assert status == 1
+    assert f"cannot count hold buffers: missing {tmp_path / 'sta.tsv'}" in output
 
 
 # -----------------------------------------------------------------------------
