@@ -1012,3 +1012,122 @@ proc clock_check_trees {leaf_tolerance lead_min lead_max branch_tolerance stop} 
     }
     return [llength $problems]
 }
+
+# A short tree below a root: one root buffer beside the root's driver, each
+# register-driving buffer moved onto it and resized, and each clock gate
+# moved onto it and resized to drive its registers without buffers. Buffers
+# left without loads are removed. Registers on the root net stay there.
+proc clock_flatten_tree {root head_cell leaf_cell gate_cell stem} {
+    set block [ord::get_db_block]
+    set head [clock_drive_net $root $head_cell ${stem}_head]
+    set head_net [[$head findITerm Y] getNet]
+
+    set leaves {}
+    set gates {}
+    set buffers {}
+    foreach net [clock_network_nets $head_net] {
+        set driver [clock_net_driver $net]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {$inst ne $head && [regexp {^BUF} [[$inst getMaster] getName]]} { lappend buffers $inst }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[clock_is_gate $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend gates [$iterm getInst]
+            } elseif {([clock_is_register $master] || [$master isBlock])
+                      && $inst ne $head && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend leaves $inst
+            }
+        }
+    }
+    set leaves [lsort -unique $leaves]
+    set gates [lsort -unique $gates]
+
+    # Registers behind each gate go onto the gate's own output.
+    set gated {}
+    foreach gate $gates {
+        set output [[$gate findITerm GCLK] getNet]
+        foreach iterm [clock_sinks $output] {
+            if {[$iterm getNet] ne $output} {
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $head_net
+        $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+        lappend gated $gate
+    }
+    foreach leaf $leaves {
+        set below 0
+        foreach gate $gates {
+            if {[[$leaf findITerm A] getNet] eq [[$gate findITerm GCLK] getNet]} { set below 1 }
+        }
+        if {$below || [[$leaf findITerm Y] getNet] eq "NULL"} continue
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $head_net
+        $leaf swapMaster [[ord::get_db] findMaster $leaf_cell]
+    }
+
+    # Buffers without loads
+    set removed 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        set kept {}
+        foreach inst $buffers {
+            set output [[$inst findITerm Y] getNet]
+            set loads 0
+            if {$output ne "NULL"} {
+                foreach iterm [$output getITerms] {
+                    if {[$iterm isInputSignal]} { incr loads }
+                }
+            }
+            if {$loads} {
+                lappend kept $inst
+                continue
+            }
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} { odb::dbNet_destroy $output }
+            incr removed
+            set changed 1
+        }
+        set buffers $kept
+    }
+    utl::report "clock: [$root getName], [llength $leaves] leaf buffers and [llength $gated]\
+        gates on [$head getName], $removed buffers removed"
+    return $head
+}
+
+# Leaves that arrive more than tolerance after their tree's register mean lose
+# the pad buffer in front of them, where it drives that leaf alone.
+proc clock_unpad_late_leaves {root tolerance} {
+    estimate_parasitics -placement
+    set groups [clock_leaf_groups $root]
+    set registers {}
+    dict for {driver group} $groups { lappend registers {*}$group }
+    lassign [clock_spread $registers] mean
+    set removed 0
+    dict for {driver group} $groups {
+        if {[lindex [clock_spread $group] 0] - $mean <= $tolerance} continue
+        set input [[$driver getInst] findITerm [expr {[clock_is_gate [[$driver getInst] getMaster]] ? "CLK" : "A"}]]
+        set pad [clock_net_driver [$input getNet]]
+        if {$pad eq "NULL" || ![string match clkbuf_pad_* [[$pad getInst] getName]]} continue
+        set pad_net [$input getNet]
+        set loads 0
+        foreach iterm [$pad_net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads != 1} continue
+        set pad_inst [$pad getInst]
+        set feed [[$pad_inst findITerm A] getNet]
+        $input disconnect
+        $input connect $feed
+        odb::dbInst_destroy $pad_inst
+        odb::dbNet_destroy $pad_net
+        incr removed
+    }
+    utl::report "clock: [$root getName], $removed pads removed from late leaves"
+    return $removed
+}

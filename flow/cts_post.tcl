@@ -14,6 +14,23 @@ set block     [ord::get_db_block]
 set core_root [[$block findBTerm core_clk] getNet]
 set clock_cell BUFx4_ASAP7_75t_L
 
+# Dummy loads
+# The tree builder balances its own levels with dummy loads (873 cells in
+# run 10). Its balance is replaced below by leaf matching, so they only cost
+# instances and clock power.
+set dummies 0
+foreach inst [$block getInsts] {
+    if {![string match clkload* [$inst getName]]} continue
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set loaded 1 }
+    }
+    if {$loaded} continue
+    odb::dbInst_destroy $inst
+    incr dummies
+}
+utl::report "clock: $dummies dummy loads removed"
+
 # -----------------------------------------------------------------------------
 # Divider at the root
 # -----------------------------------------------------------------------------
@@ -29,9 +46,7 @@ $divider_clock connect $core_root
 # The tree builder matches the register and clock-gate branches with delay
 # buffers near the root, which leaves about 90 ps of spread between leaves.
 # Those buffers and buffers that drive one further buffer only are removed,
-# and the first levels, which every sink waits on, are upsized. The lane
-# trees get the same treatment, which keeps them short for the
-# source-synchronous inputs and the test clock below.
+# and the first levels, which every sink waits on, are upsized.
 utl::report "clock: [clock_remove_delay_buffers $core_root] tree builder delay buffers removed"
 utl::report "clock: [clock_remove_chain_buffers $core_root] single-load buffers removed"
 utl::report "clock: [clock_upsize_trunk $core_root 3 BUFx16f_ASAP7_75t_L] trunk buffers upsized"
@@ -54,6 +69,18 @@ clock_report "core_clk after slew repair" [clock_sinks $core_root]
 utl::report "clock: [clock_recluster $core_root 40.0] registers moved to a nearer leaf"
 utl::report "clock: [clock_split_leaves $core_root $clock_cell clkbuf_split] registers groups split from branches"
 
+# Lane trees
+# The lane inputs are timed from the lane clock at the pin with 100 ps of
+# minimum delay, so every tree level in front of the capture registers
+# turns into hold buffers. The tree builder's lane trees ran four levels
+# below the test mux on the capture clock gate's branch, and the free
+# leaves were padded by two buffers to match it (173 to 178 ps in run 10).
+# Each lane tree is cut to a BUFx16f beside the mux that drives BUFx12f leaf
+# buffers and the clock gates, and each gate is an ICGx8DC that drives its
+# registers directly, so that both branches have two levels. The mux and
+# these cells are SLVT: with LVT the capture leaves still arrived at 109 to
+# 112 ps at SS on placement parasitics, against 104 ps that the inputs'
+# hold allows with the flow's margin, and with SLVT at 91 ps.
 set lane_roots {}
 foreach lane {0 1 2 3} {
     set mux [[lindex [[[$block findBTerm rx_clk$lane] getNet] getITerms] 0] getInst]
@@ -62,7 +89,8 @@ foreach lane {0 1 2 3} {
     }
     utl::report "clock: rx_clk$lane, [clock_remove_delay_buffers $lane_root] tree builder delay buffers removed"
     utl::report "clock: rx_clk$lane, [clock_remove_chain_buffers $lane_root] single-load buffers removed"
-    clock_upsize_cell $mux
+    $mux swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_SL]
+    clock_flatten_tree $lane_root BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL clkbuf_rx$lane
     lappend lane_roots $lane_root
 }
 clock_repair_slew $lane_roots $clock_slew_limit 1 clkbuf_slew_rx
@@ -98,9 +126,13 @@ foreach root [concat [list $core_root] $lane_roots] {
     dict set planned [$root getName] [expr {$mean - $macro_lead}]
 }
 
-# The macro clock pins load 25 fF each, so their buffers are BUFx12f. A
-# BUFx4 in front of each keeps the load on the branch net as light as a
-# register's, since the BUFx12f input would slow the branch's own leaves.
+# The macro clock pins load 25 fF each, so their buffers are BUFx12f. On
+# the core tree a BUFx4 in front of each keeps the load on the branch net as
+# light as a register's, since the BUFx12f input would slow the branch's own
+# leaves. The lane trees are too short for that stage, and their EB write
+# clocks hang on the mux output through the BUFx12f alone, which sits beside
+# the mux so that the mux drives no long wire, and is SLVT as the lane
+# tree is.
 set macro_cell BUFx12f_ASAP7_75t_L
 set index 0
 set macro_buffers {}
@@ -108,7 +140,13 @@ foreach entry $::clock_macro_pins {
     lassign $entry iterm root
     set buffer [clock_hang_macro $iterm $root [dict get $planned [$root getName]] \
         $macro_cell clkbuf_macro_$index]
-    lappend macro_buffers [clock_insert_buffer [$buffer findITerm A] $clock_cell clkbuf_macro_input_$index]
+    if {$root eq $core_root} {
+        set buffer [clock_insert_buffer [$buffer findITerm A] $clock_cell clkbuf_macro_input_$index]
+    } else {
+        $buffer setLocation {*}[clock_iterm_location [clock_net_driver $root]]
+        $buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+    }
+    lappend macro_buffers $buffer
     incr index
 }
 estimate_parasitics -placement
@@ -130,6 +168,12 @@ foreach entry $::clock_macro_pins buffer $macro_buffers {
         clkbuf_macro_delay_$index
     incr index
 }
+
+# The macro buffers load the branch nets after the leaves were matched, and
+# a padded leaf below one can end up late. In run 10 the gated leaves of one
+# lane's alignment slots ended 19 ps after the core mean at the stage check,
+# against its 20 ps. A leaf more than 12 ps late loses the pad in front of it.
+clock_unpad_late_leaves $core_root 12.0
 
 set core_registers {}
 foreach iterm [clock_sinks $core_root] {
@@ -169,10 +213,19 @@ foreach net $axil_trees {
     incr index
 }
 clock_repair_slew $axil_trees $clock_slew_limit 1 clkbuf_slew_axil
+
+# The axil tree is mostly cells (divider, inverter, buffers, test mux), which
+# speed up more from SS to FF than the core tree, whose delay is partly
+# wire. Matched at SS in run 10, it arrived 23 to 27 ps ahead of the core
+# registers at FF, where the paths from axil_clk to core_clk needed hold
+# buffers. Its mean is therefore set 10 ps after the core mean at SS, which
+# the paths from core_clk to axil_clk can spare, with their 55 ps of hold
+# slack at SS in run 10.
+set axil_lag 10.0
 set index 0
 foreach load [$axil_root getITerms] {
     if {![$load isInputSignal]} continue
-    clock_delay_to $load $axil_sinks $core_mean $clock_cell clkbuf_axil_delay_$index
+    clock_delay_to $load $axil_sinks [expr {$core_mean + $axil_lag}] $clock_cell clkbuf_axil_delay_$index
     incr index
 }
 
@@ -184,8 +237,13 @@ foreach load [$axil_root getITerms] {
 # test clock gate and the muxes. The gate is copied to each mux, and the copies
 # are fed from a trunk buffer at the core_clk pin through repeaters, so that
 # the port net carries one light load more. Delay buffers at each mux input
-# bring its tree's mean arrival to the core mean.
+# bring its tree's mean arrival to the core mean, and the lane trees' to
+# 10 ps ahead of it: the rx inputs have no minimum delay in shift mode, and
+# their capture registers would need hold buffers at FF at the core mean.
+# The lane macros' write clocks, 15 to 30 ps ahead of their lane, then stay
+# later than the core macros, so the lead adds nothing to the shift skew.
 set gate_delay 30.0
+set lane_test_lead 10.0
 set test_loads {}
 foreach entry $::clock_test_gates {
     lassign $entry clock_pin
@@ -268,7 +326,13 @@ foreach entry $test_loads {
         clock_repeat_to [$gate findITerm $clock_name] $best_location 60000 BUFx12f_ASAP7_75t_L clkbuf_test_route_$index
     }
     utl::report "clock: test clock gate $index on [$best getName]"
-    clock_delay_to $load $sinks $core_mean $clock_cell clkbuf_test_delay_$index
+    set target $core_mean
+    foreach pin [[$load getInst] getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] in $lane_roots} {
+            set target [expr {$core_mean - $lane_test_lead}]
+        }
+    }
+    clock_delay_to $load $sinks $target $clock_cell clkbuf_test_delay_$index
     incr index
 }
 estimate_parasitics -placement
@@ -306,6 +370,54 @@ foreach lane {0 1 2 3} {
 }
 
 # -----------------------------------------------------------------------------
+# Registers in front of the macros
+# -----------------------------------------------------------------------------
+
+# The macro views ask for 50 ps of hold at every corner, which the clock lead
+# covers only in part. Registers that drive a macro input, directly or
+# through buffers and inverters, are swapped from LVT to RVT, whose
+# clock-to-output is about 7 ps longer at FF (20 ps at SS). Those inputs had
+# more than 540 ps of setup slack at SS in run 10. Most of them sit behind an
+# inverter, since the scan flops have QN only.
+set swapped {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {clk wclk rclk}} continue
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+            set driver [clock_net_driver $net]
+            if {$driver eq "NULL"} break
+            set source [$driver getInst]
+            set name [[$source getMaster] getName]
+            if {[regexp {^(SDFH[^_]*)_ASAP7_75t_L$} $name -> stem]} {
+                set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_R]
+                if {$twin ne "NULL"} {
+                    $source swapMaster $twin
+                    lappend swapped $source
+                }
+                break
+            }
+            if {![regexp {^(BUF|HB|INV)} $name]} break
+            set net [[$source findITerm A] getNet]
+        }
+    }
+}
+utl::report "clock: [llength [lsort -unique $swapped]] registers in front of macro inputs swapped to RVT"
+
+# -----------------------------------------------------------------------------
+# Scan chains along the trees
+# -----------------------------------------------------------------------------
+
+# The chains are stitched again with the flops of each leaf adjacent, so
+# that most links launch and capture on one leaf net. A link into another
+# leaf whose derated hold skew is over 5 ps gets a lockup latch, which gives
+# the shift path half a cycle of hold instead of hold buffers.
+source [file dirname [info script]]/scan.tcl
+scan_restitch_by_leaf $::env(RESULTS_DIR)/scan_chains.json $::env(RESULTS_DIR)/scan_chains_place.json 5.0
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 
@@ -315,7 +427,8 @@ unset_case_analysis [get_ports test_mode]
 repair_design_helper
 set_case_analysis 0 [get_ports test_mode]
 
-repair_timing_helper
+# Hold is repaired in the next stage, one corner a session.
+repair_timing_helper -setup
 
 detailed_placement
 check_placement -verbose

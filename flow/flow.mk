@@ -44,13 +44,18 @@ cts:
 route:
 	$(ORFS) route
 
-# Shift-mode hold is repaired after the trees with the shift SDC, in a
-# session of its own, and written into the tree stage's database.
+# Functional hold is repaired after the trees in one session for each
+# corner, and shift-mode hold with the shift SDC in a session of its own.
+# Each writes into the tree stage's database.
 SHIFT_HOLD_DONE = $(FLOW_RESULTS)/4_shift_hold.done
 
 $(SHIFT_HOLD_DONE):
 	$(ORFS) cts
-	$(ORFS) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	for corner in fast slow; do \
+	    $(ORFS) run RUN_SCRIPT=flow/func_hold.tcl RUN_LOG_NAME_STEM=4_2_func_hold_$$corner \
+	        CORNERS=$$corner || exit 1; \
+	done
+	$(ORFS) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_hold
 	touch $@
 
 # The ECO stage repairs the last setup and hold misses on the routed
@@ -82,7 +87,7 @@ place-check: place
 	    scripts/check_floorplan.py \
 	    --odb $(FLOW_RESULTS)/3_5_place_dp.odb \
 	    --config flow/config.mk \
-	    --chains $(FLOW_RESULTS)/scan_chains.json
+	    --chains $(FLOW_RESULTS)/scan_chains_place.json
 
 place-check-test:
 	python3 -m pytest -q tests/test_check_floorplan.py

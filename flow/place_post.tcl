@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/scan.tcl
-scan_stitch_chains $::env(RESULTS_DIR)/scan_chains.json
+scan_stitch_chains $::env(RESULTS_DIR)/scan_chains_place.json
 
 # -----------------------------------------------------------------------------
 # Scan port buffers

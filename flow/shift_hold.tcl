@@ -18,15 +18,14 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Inputs against scan_clk are repaired as if they could change 30 ps before
-# the clock edge: routing took 15 ps (run 05) and 10 ps (run 07) from the
-# shift hold of the reset inputs into the axil reset synchronizer, whose
-# registers are clocked through the test clock delay buffers. This is
-# tighter than the shift SDC, never looser. The other paths keep the flow's
-# 10 ps margin: a margin of 25 ps for all (run 07) inserted 10,124 hold
-# buffers on scan paths against 164 in run 05, hit the buffer limit and
-# left the reset inputs unrepaired.
-set_input_delay {*}[at_mean_arrival scan_clk] -min -30 [all_inputs -no_clocks]
+# The reset inputs are repaired as if they could change 30 ps before the
+# scan_clk edge: routing took 15 ps (run 05) and 10 ps (run 07) from their
+# shift hold into the axil reset synchronizer, whose registers are clocked
+# through the test clock delay buffers. Applied to every input in run 10,
+# the same figure put 276 buffers on the lane inputs and 113 on the AXI
+# inputs that no sign-off view needed, so the other inputs keep the shift
+# SDC's own budget and the flow's 10 ps margin.
+set_input_delay {*}[at_mean_arrival scan_clk] -min -30 [get_ports *rst_n*]
 
 utl::report "shift hold: worst hold [sta::format_time [sta::worst_slack_cmd min] 4] before repair"
 repair_timing -hold -hold_margin 10

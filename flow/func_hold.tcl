@@ -1,0 +1,28 @@
+# -----------------------------------------------------------------------------
+# func_hold.tcl    Functional hold repair of dpin, one corner a session
+# -----------------------------------------------------------------------------
+# With both corners loaded, the timer gives axil_clk the slow corner's
+# latency up to its divider at the fast corner too, and run 10 put 105
+# buffers on paths between axil_clk and core_clk that no sign-off view
+# needed. Hold is therefore repaired after the trees in one session for each
+# corner, as sign-off times it.
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set ::clock_tree_built 1
+file copy -force $::env(DPIN_SDC_FILE) $::env(RESULTS_DIR)/func_hold.sdc
+load_design 4_cts.odb func_hold.sdc
+
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+
+set corner $::env(CORNERS)
+utl::report "func hold, $corner: worst hold [sta::format_time [sta::worst_slack_cmd min] 4] before repair"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+utl::report "func hold, $corner: worst hold [sta::format_time [sta::worst_slack_cmd min] 4] after repair"
+
+detailed_placement
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
