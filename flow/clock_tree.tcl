@@ -230,7 +230,7 @@ proc clock_divider {clock} {
 # Buffers in front of one load pin until its sinks reach a target mean
 # arrival. Each buffer is placed at the pin, and the arrival is measured
 # again after each one.
-proc clock_delay_to {iterm sinks target cell stem} {
+proc clock_delay_to {iterm sinks target cell stem {first 8.0}} {
     set added 0
     for {set count 0} {$count < 12} {incr count} {
         estimate_parasitics -placement
@@ -240,7 +240,7 @@ proc clock_delay_to {iterm sinks target cell stem} {
         if {$count > 0} {
             set step [expr {$previous - $deficit}]
             if {$deficit < $step / 2.0} break
-        } elseif {$deficit < 8.0} {
+        } elseif {$deficit < $first} {
             break
         }
         set previous $deficit

@@ -159,13 +159,16 @@ foreach entry $::clock_macro_pins buffer $macro_buffers {
     $input connect [clock_macro_net $iterm $root [expr {$target - $delay}] 0.5 3.0]
 }
 
-# A pin that still comes early gets delay buffers up to its target, in front
-# of its own buffer.
+# A pin that still comes more than half a delay buffer early gets delay
+# buffers up to its target, in front of its own buffer. With the first one
+# added from 8 ps early, six store and bank pins ended 8 to 17 ps late in
+# trial runs, with leads down to 12 ps, and their inputs took more hold
+# buffers than an early pin's would.
 set index 0
 foreach entry $::clock_macro_pins buffer $macro_buffers {
     lassign $entry iterm root
     clock_delay_to [$buffer findITerm A] [list $iterm] [dict get $planned [$root getName]] $clock_cell \
-        clkbuf_macro_delay_$index
+        clkbuf_macro_delay_$index [expr {$::clock_pad_delay / 2.0}]
     incr index
 }
 
