@@ -230,17 +230,16 @@ proc clock_divider {clock} {
 # Buffers in front of one load pin until its sinks reach a target mean
 # arrival. Each buffer is placed at the pin, and the arrival is measured
 # again after each one.
-proc clock_delay_to {iterm sinks target cell stem {first 8.0}} {
+proc clock_delay_to {iterm sinks target cell stem {threshold 8.0}} {
     set added 0
     for {set count 0} {$count < 12} {incr count} {
         estimate_parasitics -placement
         lassign [clock_spread $sinks] mean
         set deficit [expr {$target - $mean}]
-        if {$count == 0} { set first $deficit }
         if {$count > 0} {
             set step [expr {$previous - $deficit}]
             if {$deficit < $step / 2.0} break
-        } elseif {$deficit < $first} {
+        } elseif {$deficit < $threshold} {
             break
         }
         set previous $deficit
