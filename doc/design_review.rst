@@ -419,3 +419,114 @@ passed sign-off. C4 stays open: axil_clk is still matched at the slow
 corner only, and its paths to and from core_clk meet hold with buffers
 (run 09: axil mean 312.3 ps against the core's 293.7 ps at SS, 164.0 against
 182.2 ps at FF).
+
+3. Review of the scan and clock plan of release 1.1
+===================================================
+
+Release 1.1 cuts hold buffers at their causes with the RTL, outline and
+limits of release 1.0.1. Its plan restitches the scan chains after the trees
+with each leaf's flops adjacent and a lockup latch where the derated skew
+between two leaves could break shift hold, cuts each lane tree to two levels
+below its test clock mux, and clocks the registers that drive macro inputs
+with RVT flops. The plan and its first scripts were reviewed before they
+entered the flow, by working concrete cases through them with the run 10
+sign-off data, paths timed again on the run 10 database and parasitics, and
+the Liberty files. The cases were hold across a lockup latch at FF, a chain
+that passes from core_clk through the four lane domains and back, a lane
+capture register in its input window at SS and FF, and the paths between
+axil_clk and core_clk registers at FF.
+
+The following cases passed. The ``DLLx1`` latch is transparent while its
+clock is low, so it holds the launching flop's old bit through the high
+phase. Its own hold against the launching flop's leaf is about 16 ps at FF,
+and the path from latch to capture flop has about 500 ps of hold in func
+mode and 5 ns in shift mode. Every crossing between core_clk and a lane
+domain in chain 0 has a latch and about 5 ns of hold and 4.8 ns of setup in
+shift mode. A lane capture register needs no hold buffer while its late
+clock insertion at SS stays below 119 ps (104 ps with the flow's 10 ps
+margin), since its data arrives at 118 ps and its library hold is -9 ps,
+and setup sets no lower bound. FF does not bind there. None of the 731
+registers swapped to RVT starts a setup path under 150 ps at SS. The rules
+of the scan section hold in the code: lane domains in chain 0, no chain
+ending on a lane flop or a first stage, ``scan_out`` gated by ``scan_en``,
+and eight chains within one flop.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The EB write clock's ``BUFx12f`` hung on the lane mux output but stood
+       beside the macro, 22 to 32 um away. The AO21x2 mux then drove about
+       10 fF, and its transition at SS rose to about 79 ps, over the 60 ps
+       clock-path limit, while its delay grew by 18 ps and took the lane
+       insertion to about 113 ps. ``clock_repair_slew`` repairs buffers only
+       and would have reported the net and left it.
+     - Serious
+     - The lane macros' ``BUFx12f`` stands beside the mux and drives the wire
+       to the macro.
+     - Tree stage log, ``check_clock_slew.py`` and ``check_clocks.py`` of
+       run 11
+   * - V2
+     - The first latch rule compared late arrivals only. A link between two
+       leaves whose clock paths split at the root carries about 18 ps of OCV
+       on the unshared part at FF, so it is at -5.5 ps with no latch and
+       needs two hold buffers. With about 1,000 leaf changes this would have
+       put 500 to 1,000 buffers on the chains.
+     - Minor
+     - A link gets a latch where the capture clock late minus the launch
+       clock early, both derated by 5% below the last tree net that they
+       share, exceeds 5 ps at SS on placement parasitics.
+     - Tree stage log, ``count_cells.py`` of run 11
+   * - V3
+     - In shift mode the rx inputs have no minimum delay against the
+       register mean. At the core mean a lane capture register is at
+       -15.6 ps at FF and -10.6 ps at SS with no buffer, so each of the 132
+       ports would keep about two.
+     - Minor
+     - The test-mode delay buffers bring each lane tree to 20 ps ahead of the
+       core mean.
+     - Shift hold of run 11, ``count_cells.py``
+   * - V4
+     - axil_clk matched at SS arrived 25 ps ahead of core_clk at FF (160.3
+       against 185.2 ps), with no shared clock path, so every short path
+       from axil_clk to core_clk carried a hold buffer at FF.
+     - Minor
+     - Open. Functional hold is now repaired one corner a session, which
+       removes the buffers that no sign-off view needs. Clocking the
+       divider from the core tree's root net, so that the two trees share
+       their first stage, raised that net's slew from 55 to 81 ps on
+       placement parasitics in a trial, and an axil mean 10 ps after the
+       core's at SS took 215 more hold buffers at global routing. Both were
+       dropped.
+     - ``check_clocks.py`` of run 11 at SS and FF
+   * - V5
+     - ``clock_flatten_tree`` kept the leaf buffers below the capture gate
+       where the tree builder's dummy-load inverters still hung on them,
+       about three buffers and three inverters a lane on the new head net.
+     - Minor
+     - The tree builder's dummy loads are removed at the start of the tree
+       stage, before the lane trees are cut.
+     - Tree stage log of run 11
+   * - V6
+     - The first cut rule swapped the flop before a chain end with a first
+       stage behind it, which could split or reverse a synchronizer pair.
+     - Minor
+     - Chains are cut between whole units, a first stage with its second
+       being one unit, and a single flop of the same domain moves in front
+       where a unit would straddle a cut.
+     - Chain description of run 11
+   * - V7
+     - Sections 8.3, 12.2, 12.4 and 13 of the specification described the
+       flow before the change, and the plan took the macros' hold as 55 ps,
+       while sign-off applies the 10% derate to their delays only (50 ps).
+     - Minor
+     - The specification was brought in line with the flow of release 1.1.
+     - ``doc/spec.rst``

@@ -570,7 +570,8 @@ Test clock muxes (``dpin_clock_mux``) put core_clk, which is scan_clk in
 shift mode, on the four rx roots and the axil root while ``test_mode`` is
 high. Otherwise they pass rx_clkN and the divided clock. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind the ``dpin_clock_gate`` wrapper, with their test
-enable on ``scan_en``.
+enable on ``scan_en``. The layout resizes the lane capture gates to
+``ICGx8DC`` (section 12.4).
 
 8.4 Modes
 ---------
@@ -910,13 +911,23 @@ within 12 ps of the latest leaf's. The clock wires are estimated on M5
 
 The ten macros' 18 clock pins are taken off the net before the tree is built
 and hung on the register tree afterwards. Each pin gets a ``BUFx12f``
-buffer beside it, behind a ``BUFx4`` that loads the tree net no more than a
-register does, driven from the tree net whose arrival places the pin
-30 ps ahead of the mean arrival of its clock's registers. A net that would
-make the pin late counts three times in that choice, since delay buffers
-in front of the buffer can mend only an early pin. The SRAM inputs need 50 ps of hold, so
-this lead covers most of it with the tree instead of hold buffers, and the
-read paths, which start at the macro, gain the same 30 ps.
+buffer, driven from the tree net whose arrival places the pin 30 ps ahead of
+the mean arrival of its clock's registers. A net that would make the pin late
+counts three times in that choice, since delay buffers in front of the
+buffer can mend only an early pin. On the core tree the buffer stands beside
+the pin, behind a ``BUFx4`` that loads the tree net no more than a register
+does. The lane trees are too short for that second stage, so each EB write
+clock buffer stands beside the lane's test clock mux, hangs on the mux output
+and drives the wire to the macro.
+
+The macro views ask for 50 ps of hold at every corner, and the launching
+registers' clock-to-output at FF is 25 to 31 ps. The lead covers part of the
+rest with the tree instead of hold buffers, and the read paths, which start
+at the macro, gain the same time. A larger lead would widen every domain's
+skew, which counts the macro clock pins. Registers that drive a macro input,
+directly or through buffers and inverters, are RVT flops, whose clock-to-output is about
+7 ps longer at FF and 20 ps longer at SS than the LVT flops elsewhere. The
+macro inputs have more than 500 ps of setup slack at SS.
 
 12.3 axil_clk
 -------------
@@ -924,8 +935,14 @@ read paths, which start at the macro, gain the same 30 ps.
 The divider flop is clocked from the core_clk pin, ahead of the core tree, so
 that the axil tree starts where the core tree does and its sinks can be
 placed at the core mean arrival. Delay buffers after the divider's clock
-buffer bring the axil mean to the core mean, so that the paths timed both
-ways between the two domains see no skew beyond the trees' own. The divider
+buffer bring the axil mean to the core mean at SS. The axil tree is mostly
+cells (the divider, an inverter, buffers and the test clock mux), which
+speed up more from SS to FF than the core tree, whose delay is partly wire,
+so at FF it arrives 23 to 27 ps ahead of the core registers (run 10), and
+the paths from axil_clk to core_clk need hold buffers there. A mean set
+10 ps after the core's at SS took 215 more hold buffers at global routing in
+a trial, since the flow's timer, with both corners loaded, gives axil_clk
+the slow corner's latency up to its divider at the fast corner too. The divider
 is kept out of the scan chains, because in shift mode it would be the one
 register clocked ahead of the tree. Its only input is ``clk_div_align``,
 which has a 500 ps input budget against the core mean arrival, so the
@@ -938,10 +955,21 @@ configuration.
 
 Each lane tree starts at its test clock mux beside the rx_clkN pin, which is
 upsized to ``AO21x2``. Its registers and the EB macro's write clock sit
-within the lane's band, and the lane trees get the same removal of delay and
-single-load buffers and the same leaf matching as the core tree, so they stay
-short. The lane inputs are source-synchronous, and a longer tree would turn
-directly into hold buffers.
+within the lane's band. The lane inputs are timed from the lane clock at the
+pin with a minimum delay of 100 ps, so every level of the tree in front of
+the capture registers would turn into hold buffers. The tree builder's lane
+trees ran four levels below the mux on the branch of the capture clock gate,
+and the free leaves were padded by two buffers to match it (173 to 178 ps at
+SS in run 10). After the tree builder, the delay and single-load buffers are
+removed as on the core tree, and each lane tree is then cut to two levels: a
+``BUFx16f`` beside the mux drives the leaf buffers, resized to ``BUFx12f``,
+and the capture clock gate, resized to ``ICGx8DC``, which drives its
+registers directly. Buffers left without loads are removed, and leaf matching
+follows as on the core tree. The mux, these cells and the EB write clock
+buffer are SLVT. The capture registers need no hold buffer while their clock
+arrives within 104 ps at SS on placement parasitics, which leaves the flow's
+10 ps margin. With LVT cells the capture leaves arrived at 109 to 112 ps, and
+with SLVT at about 91 ps.
 
 12.5 Shift-mode distribution
 ----------------------------
@@ -953,15 +981,18 @@ gate of the netlist is replaced by one copy beside each mux. A ``BUFx16f``
 trunk buffer at the core_clk pin feeds the copies through ``BUFx12f``
 repeaters every 60 um, so that the pin net carries one light load more, and
 delay buffers at each mux input bring that tree's mean arrival to the core
-mean. All domains then meet within the skew of their own trees, and the
-chains need lockup latches only where they pass between trees.
+mean, and each lane tree's to 20 ps ahead of it. The rx inputs have no
+minimum delay in shift mode, and their capture registers took 459 hold
+buffers in a trial with the lane trees 10 ps ahead. The lane macros' write
+clocks, about 20 ps ahead of their lane, then arrive about as early as the
+earliest core macro clocks.
 
 12.6 Stage check
 ----------------
 
 After timing repair and detailed placement the tree stage measures every
 tree again on placement parasitics (``clock_check_trees``) and stops when a
-leaf's mean arrival is more than 20 ps from its tree's register mean, a
+leaf's mean arrival is more than 25 ps from its tree's register mean, a
 macro clock pin's lead on its tree's registers is outside 5 to 55 ps
 (30 ps planned), or the axil mean, or in test mode the mean behind a test
 clock mux, is more than 25 ps from the core mean. Each of these would use
@@ -1032,6 +1063,30 @@ at SS, TT and FF on the final layout, and fails where a pin exceeds the
 mode's limit, where a clock that reaches pins has no limit, or where a
 mode's constraints set none.
 
+12.9 Hold repair
+----------------
+
+Hold is repaired after the trees, once the chains are stitched along them.
+The tree builder's dummy loads (873 cells in run 10) are removed at the start
+of the tree stage, since leaf matching replaces the balance that they give.
+The tree stage repairs setup only. Functional hold is then repaired in one
+session for each corner, fast first, with the flow's constraints and a 10 ps
+margin. With both corners loaded, the timer gives axil_clk the slow
+corner's latency up to its divider at the fast corner too, and run 10 put
+105 buffers on paths between axil_clk and core_clk that no sign-off view
+needed. Shift-mode hold follows in a session of its own with the shift
+constraints. There, only the reset inputs are repaired as if they could
+change 30 ps before the scan_clk edge, since routing took 15 ps (run 05)
+and 10 ps (run 07) from their hold into the axil reset synchronizer. Applied
+to every input in run 10, the same figure put 276 buffers on the lane inputs
+and 113 on the AXI inputs that no sign-off view needed.
+
+The hold buffers of the final layout are counted by class
+(``scripts/count_cells.py``): those in front of macro inputs, on scan
+paths, on lane inputs, on paths between axil_clk and core_clk registers,
+and the rest. The project's cell check fails above 2,000 hold buffers in all
+and above 60,000 instances.
+
 13. Test
 ========
 
@@ -1041,22 +1096,38 @@ drive, with its SE input on ``scan_en``. The divider is clocked ahead of the
 core tree (section 12.3), so it stays a plain flop outside the chains, and
 its stuck-at faults and those of the ``clk_div_align`` input buffer are not
 covered by scan. The bench covers the divider through the align_phase and
-resets runs. After global placement the flops are stitched by
-location into eight chains from ``scan_in[n]`` to ``scan_out[n]``. The flops
-of the four lane domains lie together in the middle of the first chain, so
-every chain starts and ends on a flop of the core or axil tree, and no chain
-ends on the first stage of a synchronizer. Where a chain passes from one
-clock tree to another, a DLLx1 lockup latch on the launching flop's clock
-holds the bit through that clock's high phase.
+resets runs.
+
+After global placement the flops are stitched by location into eight
+chains from ``scan_in[n]`` to ``scan_out[n]``, which give the placer the
+scan nets. Once the trees are built the chains are taken apart and stitched
+again along the trees, before timing repair. The flops of one leaf net lie
+together in the chain, in a nearest-neighbour path, and the leaves follow
+each other in serpentine order of their centres over 10 um stripes, so that
+most links launch and capture on one leaf. The rules are the same at both
+stitches. The flops of the four lane domains lie together in the middle of
+the first chain, so every chain starts and ends on a flop of the core or
+axil tree. The second stage of a synchronizer follows its first, and no
+chain ends on a first stage. The chains are cut between whole units, a first
+stage with its second being one unit, so they stay within one flop of each
+other.
+
+A ``DLLx1`` lockup latch on the launching flop's leaf holds the bit through
+that clock's high phase where a chain passes from one clock tree to another,
+and where it passes to another leaf whose clock could break shift hold. A
+link counts as such when the capture clock's late arrival less the launch
+clock's early arrival, both derated by 5% below the last tree net that they
+share, exceeds 5 ps at SS on placement parasitics. The latch gives the link
+about half a scan cycle of hold, where a link between leaves that split at
+the root would need two hold buffers at FF.
 
 Each chain's last flop drives ``scan_out[n]`` through an AND with
 ``scan_en``, so ``scan_out`` is low in the functional mode, where the last
-flop of a chain has no reset and would leave the port unknown. The ICGx1
-clock gates take their SE input from ``scan_en``, so shift mode forces them
-on. A scan shift simulation at 100 MHz flushes every chain.
-
-The flow stitches 9,225 scan flops into eight chains of 1,153 or 1,154
-flops (placement of commit 3743e55 and later).
+flop of a chain has no reset and would leave the port unknown. The clock
+gates take their SE input from ``scan_en``, so shift mode forces them
+on. A scan shift simulation at 100 MHz flushes every chain, and the hand-off
+traces the chains from its netlist and compares them with the description
+that the tree stage writes.
 
 14. Verification
 ================

@@ -217,18 +217,17 @@ foreach net $axil_trees {
 }
 clock_repair_slew $axil_trees $clock_slew_limit 1 clkbuf_slew_axil
 
-# The axil tree is mostly cells (divider, inverter, buffers, test mux), which
-# speed up more from SS to FF than the core tree, whose delay is partly
-# wire. Matched at SS in run 10, it arrived 23 to 27 ps ahead of the core
-# registers at FF, where the paths from axil_clk to core_clk needed hold
-# buffers. Its mean is therefore set 10 ps after the core mean at SS, which
-# the paths from core_clk to axil_clk can spare, with their 55 ps of hold
-# slack at SS in run 10.
-set axil_lag 10.0
+# Delay buffers bring the axil mean to the core mean at SS. The axil tree
+# is mostly cells (divider, inverter, buffers, test mux), which speed up
+# more from SS to FF than the core tree, whose delay is partly wire, so at
+# FF it arrives 23 to 27 ps early (run 10). Set 10 ps after the core mean
+# at SS in a trial, it took 215 more hold buffers at global routing, where
+# the flow's timer, with both corners loaded, gives axil_clk the slow
+# latency up to its divider at the fast corner too.
 set index 0
 foreach load [$axil_root getITerms] {
     if {![$load isInputSignal]} continue
-    clock_delay_to $load $axil_sinks [expr {$core_mean + $axil_lag}] $clock_cell clkbuf_axil_delay_$index
+    clock_delay_to $load $axil_sinks $core_mean $clock_cell clkbuf_axil_delay_$index
     incr index
 }
 
