@@ -240,13 +240,12 @@ foreach load [$axil_root getITerms] {
 # are fed from a trunk buffer at the core_clk pin through repeaters, so that
 # the port net carries one light load more. Delay buffers at each mux input
 # bring its tree's mean arrival to the core mean, and the lane trees' to
-# 20 ps ahead of it. The rx inputs have no minimum delay in shift mode, and
-# with the lane trees 10 ps ahead their capture registers still took 459
-# hold buffers in a trial run. The lane macros' write clocks, about 20 ps
-# ahead of their lane, then arrive about as early as the earliest core macro
-# clocks.
+# 10 ps ahead of it. The rx inputs have no minimum delay in shift mode, and
+# their capture registers took 459 hold buffers in a trial with this lead
+# and 242 with 20 ps, but with 20 ps two lane means ended 32 to 34 ps ahead
+# of the core mean after repair, outside the stage check's 25 ps.
 set gate_delay 30.0
-set lane_test_lead 20.0
+set lane_test_lead 10.0
 set test_loads {}
 foreach entry $::clock_test_gates {
     lassign $entry clock_pin
