@@ -303,10 +303,12 @@ shift mode ``test_mode`` and ``scan_en`` are 1, scan_clk enters on the
 ``core_clk`` pin at 100 MHz and reaches every register, and the clock gates
 are forced on. In the functional mode ``test_mode`` and ``scan_en`` must be
 held at 0, and ``scan_out`` is then low, since each chain drives it through
-an AND with ``scan_en``. The first placement run of the flow has eight chains
-of 1,153 or 1,154 flops (9,225 in all, the axil_clk divider left out), with DLLx1 lockup latches where a
-chain passes from one clock tree to another. The chains are described in
-section 13 of ``doc/spec.rst``.
+an AND with ``scan_en``. The chains hold 1,153 or 1,154 flops each (9,225 in
+all, the axil_clk divider left out) and are stitched along the clock trees,
+with DLLx1 lockup latches where a chain passes from one clock tree to
+another or between leaves whose skew could break shift hold. The order of
+each chain, latches included, is in ``dpin_scan_chains.json``, and the
+chains are described in section 13 of ``doc/spec.rst``.
 
 7. Power and IR drop
 ====================

@@ -8,8 +8,6 @@ import argparse
 import json
 import sys
 
-import odb
-
 
 def plain(name):
     return name.replace("\\", "")
@@ -49,6 +47,8 @@ def main(argv=None):
     parser.add_argument("--odb", required=True)
     parser.add_argument("--chains", required=True, help="scan_chains.json of the layout")
     args = parser.parse_args(argv)
+
+    import odb
 
     database = odb.dbDatabase.create()
     odb.read_db(database, args.odb)
