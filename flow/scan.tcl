@@ -362,7 +362,8 @@ proc scan_hold_skew {launch capture {derate 0.05}} {
 }
 
 # Stitching. Where a chain passes to another clock tree, or to a leaf whose
-# derated hold skew on the launching flop is over lockup_skew, a lockup
+# derated hold skew on the launching flop is over lockup_skew (never behind a
+# synchronizer's first stage, which must feed its second stage alone), a lockup
 # latch on the launching flop's clock holds the bit through that clock's
 # high phase, so that skew between them cannot cause a shift hold miss.
 proc scan_connect {ordered cuts domain first_stage chain_file {lockup_skew {}}} {
@@ -387,7 +388,7 @@ proc scan_connect {ordered cuts domain first_stage chain_file {lockup_skew {}}} 
                 set link_length [expr {$link_length + abs($x1 - $x0) + abs($y1 - $y0)}]
                 if {[dict get $domain $previous] ne $clock} {
                     set lockup 1
-                } elseif {$lockup_skew ne ""
+                } elseif {$lockup_skew ne "" && ![dict exists $first_stage $previous]
                           && [[$previous findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
                     set skew [scan_hold_skew [$previous findITerm CLK] [$flop findITerm CLK]]
                     lappend ::scan_leaf_links $skew
