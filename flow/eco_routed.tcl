@@ -183,6 +183,8 @@ utl::report "eco: [llength $latches] lockup latches behind synchronizer first st
 # Removal and routing
 # -----------------------------------------------------------------------------
 
+# A session of its own knows nothing of the flow's routing layers.
+source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 foreach name $latches {
@@ -216,7 +218,7 @@ foreach buffer $edits {
     if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_routed_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_routed_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
