@@ -135,6 +135,24 @@ from the stage named. Area is standard-cell area without tap and fill cells.
      - 0
      - 0 (sign-off)
      - 8,761 (sign-off)
+   * - 11a-e
+     - 37f7273 to dade51b
+     - tree stage check (11a, 11e) or stopped by hand (11b to 11d)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 11
+     - af2bcb2
+     - GDS from a clean checkout, full sign-off (SIGNOFF FAIL: crossings, shift hold)
+     - +11.5 (sign-off)
+     - 0 (sign-off)
+     - +4.3 func, -3.4 shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,550 (sign-off)
 
 2. Records
 ==========
@@ -151,3 +169,4 @@ Each run that decided something has a short record.
 * ``07_shift_margin.rst``: routing, DRC and LVS clean without the ECO swaps; the 25 ps shift hold margin's 10,124 buffers (run 08 stopped in routing)
 * ``09_release.rst``: the release run, SIGNOFF PASS, with ``09_worst_paths.txt`` and ``09_handoff.txt``
 * ``10_release.rst``: release 1.0.1, the clock-path slew limit, the ECO stage timed as sign-off, hand-off views of plain SDC and models of both modes, SIGNOFF PASS, with ``10_worst_paths.txt`` and ``10_handoff.txt``
+* ``11_release.rst``: release 1.1 run, scan chains along the trees, two-level lane trees, hold one corner a session, hold buffers from 5,747 to 1,991, SIGNOFF FAIL on crossings and shift hold, the routed ECO stage, with ``11_worst_paths.txt``

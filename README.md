@@ -55,6 +55,22 @@ following.
 **Release 1.0** (commit 51e767b, run 09, `runs/09_release.rst`) stays
 reproducible from its commit.
 
+**Release 1.1 is not signed off yet.** Its flow (commit af2bcb2 and the
+routed ECO stage of commits 48db1fb and 1d55691) cuts hold buffers at their
+causes with the RTL, outline, floorplan, constraints and limits above: the
+scan chains are stitched again along the clock trees, the lane trees are two
+SLVT levels below their test muxes, registers in front of macro inputs are
+RVT, the tree builder's dummy loads are gone, and functional hold is repaired
+one corner a session. Run 11 (a clean run of af2bcb2, `runs/11_release.rst`)
+brought the hold buffers from 5,747 to 1,991, the instances from 63,620 to
+59,699, cell area to 8,550 um2 and power to 95.9 mW (16.1 mW without the
+macros, against 17.0), with func setup at SS of +11.5 ps. It failed sign-off
+on twelve lockup latches behind synchronizer first stages (crossings), on
+shift hold at SS and FF (-2.2 and -3.4 ps on AXI inputs), and `check_clocks`
+on shift-mode skew (82.7 ps at SS). The routed ECO stage addresses all three
+on the routed database; the result of its run is in the run record, and a
+clean run of the final flow has not been made.
+
 | Target | Limit | Measured (run 10) | Source | Met |
 | --- | --- | --- | --- | --- |
 | Setup, func, SS / TT / FF | >= 0 ps | +12.5 / +170.5 / +250.4 ps | signoff slack | yes |
@@ -83,14 +99,23 @@ reproducible from its commit.
 
 Nothing stands in `signoff/pending`. What remains open or weak:
 
+- Release 1.1: no clean run of the final flow has passed sign-off (see
+  above). Of the job's targets, run 11 missed the lane-input hold buffers
+  (459 against 150, all shift-mode buffers on the rx inputs, which have no
+  minimum delay there), axil_clk within 15 ps of core_clk at FF (20 ps early;
+  241 hold buffers on the paths between the two), hold at every corner in
+  shift mode, and shift-mode skew at SS (82.7 ps against 70 ps, and against
+  the 80 ps limit).
+
 - The instance count is 1.27 times the requirements' estimate of about
   50,000 (56,691 cells at synthesis, before any tree or hold buffer).
-- Review item C4 (`doc/design_review.rst`): axil_clk is matched to core_clk
-  at the slow corner only, and the paths between the two meet hold with
-  buffers.
-- Shift-mode skew at SS is 76.2 ps, 3.8 ps inside its 80 ps target (run 09:
-  65.5 ps), and the core tree stage's worst leaf was 19.1 ps from its mean
-  against the stage's 20 ps tolerance.
+- Review items C4 and V4 (`doc/design_review.rst`): axil_clk is matched to
+  core_clk at the slow corner only, and the paths between the two meet hold
+  with buffers.
+- In release 1.0.1 shift-mode skew at SS is 76.2 ps, 3.8 ps inside its 80 ps
+  target. The release 1.1 tree stage allows a leaf 25 ps from its tree's
+  mean (20 ps before), since six gated leaves of one lane's alignment slots
+  end 21 to 24 ps late after repair.
 - The root net of the core tree (`clkbuf_root_net`) stays above the tree
   stage's 50 ps repair figure on placement parasitics (55.3 ps); routed, the
   worst clock-tree pin reads 48.3 ps at SS.
