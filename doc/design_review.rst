@@ -530,3 +530,11 @@ The findings are listed in the following table.
      - Minor
      - The specification was brought in line with the flow of release 1.1.
      - ``doc/spec.rst``
+   * - V8
+     - Found by run 11, not by the review. The derated-skew rule put twelve
+       lockup latches right behind synchronizer first stages, which then fed
+       a latch besides their second stage, against the crossing rules.
+     - Serious
+     - No skew latch behind a first stage, whose second stage follows it in
+       the chain.
+     - Not yet run

@@ -1081,13 +1081,6 @@ and 10 ps (run 07) from their hold into the axil reset synchronizer. Applied
 to every input in run 10, the same figure put 276 buffers on the lane inputs
 and 113 on the AXI inputs that no sign-off view needed.
 
-The ECO stage first repairs the routed netlist (``flow/eco_routed.tcl``). A
-lockup latch right behind a synchronizer's first stage is removed, since the
-first stage must feed its second stage alone, and where shift hold misses at
-FF on registers behind a test clock mux, the delay buffer next to that mux
-is removed, provided that the paths launched behind it and captured
-elsewhere keep that much hold. The touched nets are routed again.
-
 The hold buffers of the final layout are counted by class
 (``scripts/count_cells.py``): those in front of macro inputs, on scan
 paths, on lane inputs, on paths between axil_clk and core_clk registers,

@@ -58,15 +58,14 @@ $(SHIFT_HOLD_DONE):
 	$(ORFS) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_hold
 	touch $@
 
-# The ECO stage first repairs the routed netlist (flow/eco_routed.tcl), then
-# reports the routed slack (and swaps flavours when asked) in one session for
-# each mode and corner, as sign-off times them.
+# The ECO stage repairs the last setup and hold misses on the routed
+# database by flavour swaps, in one session for each mode and corner, as
+# sign-off times them.
 ECO_DONE  = $(FLOW_RESULTS)/5_eco.done
 ECO_STEPS = func:slow func:fast shift:fast shift:slow
 
 $(ECO_DONE): $(SHIFT_HOLD_DONE)
 	$(ORFS) route
-	$(ORFS) run RUN_SCRIPT=flow/eco_routed.tcl RUN_LOG_NAME_STEM=5_4_eco_routed CORNERS=fast
 	for step in $(ECO_STEPS); do \
 	    mode=$${step%:*}; corner=$${step#*:}; \
 	    $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${mode}_$${corner} \

@@ -1,6 +1,6 @@
-==========================================================
-Run 11: release 1.1 run, SIGNOFF FAIL, routed ECO stage
-==========================================================
+============================================================
+Run 11: release 1.1 run, SIGNOFF FAIL, routed ECO attempt
+============================================================
 
 ``make signoff`` ran on a clean clone of commit af2bcb2 with an empty build
 folder, from 03:15:15 to 05:17:20 UTC on 2026-12-25 (2 h 2 min, 8 threads).
@@ -16,8 +16,8 @@ hold repair one corner a session. ``signoff run`` ended with::
 under their bars), ``check_clock_slew``, ``sim_xprop`` and ``sim_scan``
 (1,234 shift cycles, 0 of 8 chains failed) passed. The ``record`` check fails
 because the figures moved from ``runs/signoff.csv``, which is still run 10's.
-Release 1.1 is therefore not signed off. The three misses and the routed
-ECO stage written for them are described below.
+Release 1.1 is therefore not signed off. The three misses and the attempt
+at a routed ECO stage are described below.
 
 Changes since release 1.0.1
 ===========================
@@ -178,15 +178,23 @@ The same axil registers are the latest sinks of the shift-mode skew (82.7 ps,
 earliest ``u_front.g_lane[1].u_eb_ram.u_macro/rclk`` at 270.3 ps, latest
 ``u_regs.aw_addr_q[9]`` at 353.0 ps).
 
-The routed ECO stage (``flow/eco_routed.tcl``, commits 48db1fb and 1d55691)
-removes the lockup latches behind first stages, reconnects each second
-stage's SI to its first stage and rewrites the chain description, and
-removes the test clock delay buffer next to a mux behind which shift hold
-misses at FF, after checking that the paths launched behind that mux and
-captured elsewhere keep enough hold (52.4 ps worst against the buffer's
-14.9 ps). The touched nets are then routed again incrementally. The tree
-stage of 48db1fb puts no skew latch behind a first stage. The stage's run on
-run 11's routed database had not finished when this record was written.
+A routed ECO stage (``flow/eco_routed.tcl``, commits 48db1fb and 1d55691)
+was written for the first two: it removed the twelve latches and
+reconnected each second stage's SI to its first stage, and removed the test
+clock delay buffer next to the axil mux (``clkbuf_test_delay_0_5``, 14.9 ps at
+FF) after checking that the paths launched behind that mux and captured
+elsewhere keep 52.4 ps of hold. The analysis and edits ran as planned, but
+the incremental detailed route in a session of its own went to 603,048 and
+then 970,668 violations in its first pass, with and without the platform's
+routing layers loaded, while the flow's own detailed route had ended with
+none. Both tries were stopped, and the stage was taken out of the flow
+again, so the misses of run 11 stand. The tree stage now puts no skew latch
+behind a synchronizer's first stage, which removes the crossing misses at
+their cause. The shift hold of the AXI inputs and the shift-mode skew both
+come from the axil tree's test-mode arrival (39 ps after the reference
+register). A test clock delay target ahead of the core mean for the axil
+tree, as for the lanes, would bring it earlier, but is not in the flow yet,
+and the latch rule has not run.
 
 Trial runs
 ==========

@@ -169,4 +169,4 @@ Each run that decided something has a short record.
 * ``07_shift_margin.rst``: routing, DRC and LVS clean without the ECO swaps; the 25 ps shift hold margin's 10,124 buffers (run 08 stopped in routing)
 * ``09_release.rst``: the release run, SIGNOFF PASS, with ``09_worst_paths.txt`` and ``09_handoff.txt``
 * ``10_release.rst``: release 1.0.1, the clock-path slew limit, the ECO stage timed as sign-off, hand-off views of plain SDC and models of both modes, SIGNOFF PASS, with ``10_worst_paths.txt`` and ``10_handoff.txt``
-* ``11_release.rst``: release 1.1 run, scan chains along the trees, two-level lane trees, hold one corner a session, hold buffers from 5,747 to 1,991, SIGNOFF FAIL on crossings and shift hold, the routed ECO stage, with ``11_worst_paths.txt``
+* ``11_release.rst``: release 1.1 run, scan chains along the trees, two-level lane trees, hold one corner a session, hold buffers from 5,747 to 1,991, SIGNOFF FAIL on crossings and shift hold, the routed ECO attempt, with ``11_worst_paths.txt``

@@ -55,9 +55,8 @@ following.
 **Release 1.0** (commit 51e767b, run 09, `runs/09_release.rst`) stays
 reproducible from its commit.
 
-**Release 1.1 is not signed off yet.** Its flow (commit af2bcb2 and the
-routed ECO stage of commits 48db1fb and 1d55691) cuts hold buffers at their
-causes with the RTL, outline, floorplan, constraints and limits above: the
+**Release 1.1 is not signed off yet.** Its flow (commit af2bcb2) cuts hold
+buffers at their causes with the RTL, outline, floorplan, constraints and limits above: the
 scan chains are stitched again along the clock trees, the lane trees are two
 SLVT levels below their test muxes, registers in front of macro inputs are
 RVT, the tree builder's dummy loads are gone, and functional hold is repaired
@@ -67,9 +66,10 @@ brought the hold buffers from 5,747 to 1,991, the instances from 63,620 to
 macros, against 17.0), with func setup at SS of +11.5 ps. It failed sign-off
 on twelve lockup latches behind synchronizer first stages (crossings), on
 shift hold at SS and FF (-2.2 and -3.4 ps on AXI inputs), and `check_clocks`
-on shift-mode skew (82.7 ps at SS). The routed ECO stage addresses all three
-on the routed database; the result of its run is in the run record, and a
-clean run of the final flow has not been made.
+on shift-mode skew (82.7 ps at SS). A routed ECO stage for the first two
+could not route its edits (the incremental detailed route went to 970,668
+violations) and was withdrawn. The tree stage of the current commit puts no
+lockup latch behind a synchronizer's first stage; it has not run yet.
 
 | Target | Limit | Measured (run 10) | Source | Met |
 | --- | --- | --- | --- | --- |
@@ -157,7 +157,7 @@ KLayout, and Python 3 with pytest and docutils (Debian's `python3-pytest` and
 | `make ci` | The test command: model tests, own-check tests, lock, design, bench, coverage and mutants, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make bench` | The twelve testbench runs through `signoff` |
 | `make place` / `cts` / `route` | The flow stages of the release flow (default variant `base`) |
-| `make eco` | The shift-mode hold stage after the trees, routing, and the ECO stage, which reports the routed slack of each mode and corner with the sign-off constraints |
+| `make eco` | The functional hold stages (one corner a session) and the shift-mode hold stage after the trees, routing, and the ECO stage, which reports the routed slack of each mode and corner with the sign-off constraints |
 | `make final` | The flow to GDS, ECO stage included |
 | `make signoff` | `make final`, then `signoff run` and the project's own checks |
 | `make handoff` | GDS, netlist with chain description, plain SDC and Liberty by mode at SS and FF, SPEF, LEF and the Gray bus report in `build/handoff/`, each read back, the SDC timed against sign-off and every signal port checked for an arc |
