@@ -981,11 +981,12 @@ gate of the netlist is replaced by one copy beside each mux. A ``BUFx16f``
 trunk buffer at the core_clk pin feeds the copies through ``BUFx12f``
 repeaters every 60 um, so that the pin net carries one light load more, and
 delay buffers at each mux input bring that tree's mean arrival to the core
-mean, and each lane tree's to 10 ps ahead of it. The rx inputs have no
-minimum delay in shift mode, so their capture registers keep hold buffers
-there. In trials a 10 ps lead left 459 of them and a 20 ps lead 242, but
-with 20 ps two lane means ended 32 to 34 ps ahead of the core mean after
-repair, outside the stage check's 25 ps.
+mean, less 10 ps. The rx and AXI inputs have no minimum delay in shift
+mode, so their registers keep hold buffers there. In trials a 10 ps lead
+left 459 on the rx inputs and a 20 ps lead 242, but with 20 ps two lane
+means ended 32 to 34 ps ahead of the core mean after repair, outside the
+stage check's 25 ps. Run 11 brought the axil tree to the core mean itself
+and missed shift hold on 36 AXI inputs by up to 3.4 ps at FF.
 
 12.6 Stage check
 ----------------

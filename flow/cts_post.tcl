@@ -239,13 +239,15 @@ foreach load [$axil_root getITerms] {
 # test clock gate and the muxes. The gate is copied to each mux, and the copies
 # are fed from a trunk buffer at the core_clk pin through repeaters, so that
 # the port net carries one light load more. Delay buffers at each mux input
-# bring its tree's mean arrival to the core mean, and the lane trees' to
-# 10 ps ahead of it. The rx inputs have no minimum delay in shift mode, and
-# their capture registers took 459 hold buffers in a trial with this lead
-# and 242 with 20 ps, but with 20 ps two lane means ended 32 to 34 ps ahead
-# of the core mean after repair, outside the stage check's 25 ps.
+# bring its tree's mean arrival to 10 ps ahead of the core mean. The rx and
+# AXI inputs have no minimum delay in shift mode. The lane capture registers
+# took 459 hold buffers in a trial with this lead and 242 with 20 ps, but
+# with 20 ps two lane means ended 32 to 34 ps ahead of the core mean after
+# repair, outside the stage check's 25 ps. With the axil tree at the core
+# mean, run 11 missed shift hold on 36 AXI inputs by up to 3.4 ps at FF,
+# with those registers the latest sinks of the shift-mode skew.
 set gate_delay 30.0
-set lane_test_lead 10.0
+set test_lead 10.0
 set test_loads {}
 foreach entry $::clock_test_gates {
     lassign $entry clock_pin
@@ -328,13 +330,7 @@ foreach entry $test_loads {
         clock_repeat_to [$gate findITerm $clock_name] $best_location 60000 BUFx12f_ASAP7_75t_L clkbuf_test_route_$index
     }
     utl::report "clock: test clock gate $index on [$best getName]"
-    set target $core_mean
-    foreach pin [[$load getInst] getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] in $lane_roots} {
-            set target [expr {$core_mean - $lane_test_lead}]
-        }
-    }
-    clock_delay_to $load $sinks $target $clock_cell clkbuf_test_delay_$index
+    clock_delay_to $load $sinks [expr {$core_mean - $test_lead}] $clock_cell clkbuf_test_delay_$index
     incr index
 }
 estimate_parasitics -placement

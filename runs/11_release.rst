@@ -192,9 +192,9 @@ again, so the misses of run 11 stand. The tree stage now puts no skew latch
 behind a synchronizer's first stage, which removes the crossing misses at
 their cause. The shift hold of the AXI inputs and the shift-mode skew both
 come from the axil tree's test-mode arrival (39 ps after the reference
-register). A test clock delay target ahead of the core mean for the axil
-tree, as for the lanes, would bring it earlier, but is not in the flow yet,
-and the latch rule has not run.
+register). The tree stage now brings the axil tree, like the lane trees,
+10 ps ahead of the core mean in test mode. Neither change has run through
+sign-off.
 
 Trial runs
 ==========

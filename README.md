@@ -69,7 +69,9 @@ shift hold at SS and FF (-2.2 and -3.4 ps on AXI inputs), and `check_clocks`
 on shift-mode skew (82.7 ps at SS). A routed ECO stage for the first two
 could not route its edits (the incremental detailed route went to 970,668
 violations) and was withdrawn. The tree stage of the current commit puts no
-lockup latch behind a synchronizer's first stage; it has not run yet.
+lockup latch behind a synchronizer's first stage and brings the axil tree,
+like the lane trees, 10 ps ahead of the core mean in test mode; neither
+change has run through sign-off yet.
 
 | Target | Limit | Measured (run 10) | Source | Met |
 | --- | --- | --- | --- | --- |
