@@ -935,14 +935,26 @@ macro inputs have more than 500 ps of setup slack at SS.
 The divider flop is clocked from the core_clk pin, ahead of the core tree, so
 that the axil tree starts where the core tree does and its sinks can be
 placed at the core mean arrival. Delay buffers after the divider's clock
-buffer bring the axil mean to the core mean at SS. The axil tree is mostly
-cells (the divider, an inverter, buffers and the test clock mux), which
-speed up more from SS to FF than the core tree, whose delay is partly wire,
-so at FF it arrives 23 to 27 ps ahead of the core registers (run 10), and
-the paths from axil_clk to core_clk need hold buffers there. A mean set
-10 ps after the core's at SS took 215 more hold buffers at global routing in
-a trial, since the flow's timer, with both corners loaded, gives axil_clk
-the slow corner's latency up to its divider at the fast corner too. The divider
+buffer bring the axil mean to the core mean at SS. The axil path is mostly
+cells (the divider, an inverter, buffers and the test clock mux), while the
+core tree's delay is partly wire, which does not speed up from SS to FF. The
+core tree keeps about 0.63 of its SS delay at FF; RVT cells keep about 0.50,
+LVT 0.53 to 0.59 and SLVT 0.56 to 0.63 (Liberty tables at a mid slew and
+load). With the divider, inverter, clock buffer and mux in LVT and RVT, the
+axil registers arrived 20 ps ahead of the core registers at FF while matched
+at SS (run 11), and the paths from axil_clk to core_clk took 111 hold
+buffers at FF. Every cell from the divider to the axil registers (the
+divider itself, the inverter, the clock buffer, the test clock mux and the
+axil tree's buffers; 23 cells) is therefore swapped to SLVT in the tree
+stage, and the delay buffers are SLVT ``BUFx4``. In a trial on the same
+placement, the stage's estimate put the axil mean 1.7 ps ahead of the core
+mean at SS and 3.3 ps ahead at FF, and the fast-corner hold repair put 3
+buffers on the paths between the two domains.
+
+A mean set 10 ps after the core's at SS took 215 more hold buffers at global
+routing in a trial, since the flow's timer, with both corners loaded, gives
+axil_clk the slow corner's latency up to its source pin at the fast corner
+too (section 12.9). The divider
 is kept out of the scan chains, because in shift mode it would be the one
 register clocked ahead of the tree. Its only input is ``clk_div_align``,
 which has a 500 ps input budget against the core mean arrival, so the
@@ -979,14 +991,32 @@ core_clk pin. The core tree takes it directly, and the lane and axil trees
 take it through a test clock gate and their test clock muxes. The single
 gate of the netlist is replaced by one copy beside each mux. A ``BUFx16f``
 trunk buffer at the core_clk pin feeds the copies through ``BUFx12f``
-repeaters every 60 um, so that the pin net carries one light load more, and
-delay buffers at each mux input bring that tree's mean arrival to the core
-mean, less 10 ps. The rx and AXI inputs have no minimum delay in shift
-mode, so their registers keep hold buffers there. In trials a 10 ps lead
-left 459 on the rx inputs and a 20 ps lead 242, but with 20 ps two lane
-means ended 32 to 34 ps ahead of the core mean after repair, outside the
-stage check's 25 ps. Run 11 brought the axil tree to the core mean itself
-and missed shift hold on 36 AXI inputs by up to 3.4 ps at FF.
+repeaters every 60 um, so that the pin net carries one light load more.
+Every copy and its repeaters are placed first, since each loads the trunk;
+delay buffers at each mux input then bring that tree's mean arrival to a
+lead ahead of the core mean. Sized one after the other in a trial, the
+first branch ended 21 ps after its target and the last 8 ps before it.
+
+The rx and AXI inputs have no minimum delay in shift mode, counted from the
+mean arrival of all scan_clk registers, so their registers need hold
+buffers unless their tree leads that mean by the hold check's 5% derates on
+both clock paths, the 8 ps uncertainty and the flow's 10 ps margin. With a
+10 ps lead the rx inputs took 459 hold buffers (run 11); in a trial with
+25 ps (the lane means 23 to 34 ps ahead of the core mean at the stage
+check) they took 237, FF binding, each path about 8 ps short without its
+buffer. The lane trees therefore lead by 37 ps. Their registers are the
+capture registers only (104 a lane, within 12 ps of each other), so the
+lead moves the earliest shift-mode sink no further than about the earliest
+macro clock pin.
+
+The axil tree leads by 5 ps only. Its registers launch the paths into
+core_clk, which meet hold in func mode with the two trees matched, and an
+earlier axil tree in shift mode would put hold buffers on them. The AXI
+inputs are instead repaired with a 20 ps allowance (section 12.9). Routed,
+the test-mode branches arrived later against the core registers than the
+tree stage estimates, the lanes by 8 to 13 ps and the axil tree by 19 ps
+(run 11), and run 11, with the axil tree at the core mean, missed shift
+hold on 36 AXI inputs by up to 3.4 ps at FF.
 
 12.6 Stage check
 ----------------
@@ -995,10 +1025,10 @@ After timing repair and detailed placement the tree stage measures every
 tree again on placement parasitics (``clock_check_trees``) and stops when a
 leaf's mean arrival is more than 25 ps from its tree's register mean, a
 macro clock pin's lead on its tree's registers is outside 5 to 55 ps
-(30 ps planned), or the axil mean, or in test mode the mean behind a test
-clock mux, is more than 25 ps from the core mean. Each of these would use
-up a large part of the 80 ps skew target, or of the macros' hold, before
-routing.
+(30 ps planned), the axil mean is more than 25 ps from the core mean, or in
+test mode the mean behind a test clock mux is more than 25 ps from its lead
+ahead of the core mean. Each of these would use up a large part of the
+80 ps skew target, or of the macros' hold, before routing.
 
 12.7 Trees as built
 -------------------
@@ -1073,14 +1103,25 @@ of the tree stage, since leaf matching replaces the balance that they give.
 The tree stage repairs setup only. Functional hold is then repaired in one
 session for each corner, fast first, with the flow's constraints and a 10 ps
 margin. With both corners loaded, the timer gives axil_clk the slow
-corner's latency up to its divider at the fast corner too, and run 10 put
+corner's latency up to its source pin at the fast corner too, and run 10 put
 105 buffers on paths between axil_clk and core_clk that no sign-off view
 needed. Shift-mode hold follows in a session of its own with the shift
-constraints. There, only the reset inputs are repaired as if they could
+constraints. There, the reset inputs are repaired as if they could
 change 30 ps before the scan_clk edge, since routing took 15 ps (run 05)
-and 10 ps (run 07) from their hold into the axil reset synchronizer. Applied
-to every input in run 10, the same figure put 276 buffers on the lane inputs
-and 113 on the AXI inputs that no sign-off view needed.
+and 10 ps (run 07) from their hold into the axil reset synchronizer, and
+the AXI inputs as if they could change 20 ps before it, since the axil
+test-mode branch arrived 19 ps later once routed than the tree stage
+estimates (run 11). Applied to every input in run 10, 30 ps put 276
+buffers on the lane inputs and 113 on the AXI inputs that no sign-off view
+needed, so the rx inputs keep the shift constraints' own budget.
+
+Global routing repairs hold again with both corners loaded. In run 11 it
+put 130 buffers on paths between axil_clk and core_clk (130 of its 132),
+for the same reason as above, so the flow's global routing stage alone
+leaves those paths out of its hold repair (``flow/grt_pre.tcl``, flow-only
+``set_false_path -hold`` between the two clocks). Their hold was repaired
+after the trees one corner a session, and the ECO stage reports the routed
+slack of every mode and corner with the sign-off constraints.
 
 The hold buffers of the final layout are counted by class
 (``scripts/count_cells.py``): those in front of macro inputs, on scan

@@ -919,7 +919,7 @@ proc clock_root_of {iterm} {
 # axil_clk mean against the core mean in func mode, and in test mode the mean
 # behind each test clock mux against the core mean. Each figure outside its
 # tolerance is reported, and with stop set the stage ends with an error.
-proc clock_check_trees {leaf_tolerance lead_min lead_max branch_tolerance stop} {
+proc clock_check_trees {leaf_tolerance lead_min lead_max branch_tolerance stop {test_leads {}}} {
     set block [ord::get_db_block]
     set problems {}
     set core_root [[$block findBTerm core_clk] getNet]
@@ -996,10 +996,13 @@ proc clock_check_trees {leaf_tolerance lead_min lead_max branch_tolerance stop} 
         foreach pin [$inst getITerms] {
             if {[$pin isOutputSignal]} { set net [$pin getNet] }
         }
+        set test_lead [expr {[dict exists $test_leads [$inst getName]] ? [dict get $test_leads [$inst getName]] : 0.0}]
         set offset [expr {[lindex [clock_spread [clock_sinks $net]] 0] - $test_mean}]
-        utl::report [format "clock check: test mode, %-20s mean %+.1f ps from the core mean" [$inst getName] $offset]
-        if {abs($offset) > $branch_tolerance} {
-            lappend problems [format "test mode %s %+.1f ps from the core mean" [$inst getName] $offset]
+        utl::report [format "clock check: test mode, %-20s mean %+.1f ps from the core mean (target %+.1f ps)" \
+            [$inst getName] $offset [expr {-$test_lead}]]
+        if {abs($offset + $test_lead) > $branch_tolerance} {
+            lappend problems [format "test mode %s %+.1f ps from the core mean, target %+.1f ps" \
+                [$inst getName] $offset [expr {-$test_lead}]]
         }
     }
     if {$gates != 5} { lappend problems "$gates test clock gate copies, expected 5" }
@@ -1129,4 +1132,93 @@ proc clock_unpad_late_leaves {root tolerance} {
     }
     utl::report "clock: [$root getName], $removed pads removed from late leaves"
     return $removed
+}
+
+# Every cell from a register's output to the clock pins behind it (buffers,
+# inverters, muxes, the register itself; clock gates keep their cells)
+# swapped to its SLVT twin where the library has one
+proc clock_swap_to_slvt {register} {
+    set swapped 0
+    set queue {}
+    foreach iterm [$register getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+    }
+    set cells [list $register]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [clock_is_register $master]} continue
+            if {[clock_is_gate $master]} {
+                if {[[$iterm getMTerm] getName] eq "CLK"} { lappend queue [[$inst findITerm GCLK] getNet] }
+                continue
+            }
+            lappend cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    foreach inst [lsort -unique $cells] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> stem]} continue
+        set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
+        if {$twin eq "NULL"} continue
+        $inst swapMaster $twin
+        incr swapped
+    }
+    return $swapped
+}
+
+# Fine steps after clock_delay_to: the delay buffers named stem_N are
+# swapped one at a time to the next slower flavour (SLVT, LVT, RVT) while
+# the sinks' mean is early, or to the next faster one while it is late, and
+# a swap that leaves the mean further from the target is undone. A BUFx4
+# delay buffer's SS delay is about 22 ps in SLVT, 26 in LVT and 35 in RVT,
+# so a step is 4 to 9 ps where a whole buffer is 22 to 35.
+proc clock_delay_tune {sinks target stem} {
+    set block [ord::get_db_block]
+    set slower [dict create SL L L R]
+    set faster [dict create R L L SL]
+    set swaps 0
+    estimate_parasitics -placement
+    lassign [clock_spread $sinks] mean
+    for {set pass 0} {$pass < 24} {incr pass} {
+        set deviation [expr {$mean - $target}]
+        if {abs($deviation) < 2.0} break
+        set order [expr {$deviation < 0 ? $slower : $faster}]
+        set found ""
+        for {set count 0} {$count < 12} {incr count} {
+            set inst [$block findInst ${stem}_$count]
+            if {$inst eq "NULL"} break
+            if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> cell flavour]} continue
+            if {![dict exists $order $flavour]} continue
+            set twin [[ord::get_db] findMaster ${cell}_ASAP7_75t_[dict get $order $flavour]]
+            if {$twin eq "NULL"} continue
+            set found [list $inst [$inst getMaster] $twin]
+            break
+        }
+        if {$found eq ""} break
+        lassign $found inst master twin
+        $inst swapMaster $twin
+        estimate_parasitics -placement
+        lassign [clock_spread $sinks] new_mean
+        if {abs($new_mean - $target) >= abs($deviation)} {
+            $inst swapMaster $master
+            break
+        }
+        set mean $new_mean
+        incr swaps
+    }
+    estimate_parasitics -placement
+    lassign [clock_spread $sinks] mean
+    utl::report [format "clock: %-28s %2d delay buffer flavour swaps, mean %.1f ps against %.1f ps" \
+        $stem $swaps $mean $target]
+    return $swaps
 }

@@ -94,6 +94,14 @@ export POST_CTS_TCL           = $(DPIN_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN      = 10
 
 # -----------------------------------------------------------------------------
+# Global routing
+# -----------------------------------------------------------------------------
+
+# Hold repair at global routing leaves the paths between axil_clk and
+# core_clk alone (see the file).
+export PRE_GLOBAL_ROUTE_TCL   = $(DPIN_FLOW)/grt_pre.tcl
+
+# -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 

@@ -198,6 +198,12 @@ foreach entry $::clock_macro_pins {
 
 set axil_root [[[clock_source_inst axil_clk] findITerm Y] getNet]
 set axil_sinks [clock_sinks $axil_root]
+# The axil test clock mux, which the test-mode distribution below tells
+# from the lane muxes
+set axil_muxes {}
+foreach load [$axil_root getITerms] {
+    if {[$load isInputSignal]} { lappend axil_muxes [[$load getInst] getName] }
+}
 # The test clock mux (AO21x2 at most) cannot drive the tree's root buffer
 # within the slew limit, so a BUFx8 beside it takes its loads. The stage
 # costs nothing, since delay buffers bring the axil mean to the core mean
@@ -217,17 +223,36 @@ foreach net $axil_trees {
 }
 clock_repair_slew $axil_trees $clock_slew_limit 1 clkbuf_slew_axil
 
-# Delay buffers bring the axil mean to the core mean at SS. The axil tree
-# is mostly cells (divider, inverter, buffers, test mux), which speed up
-# more from SS to FF than the core tree, whose delay is partly wire, so at
-# FF it arrives 23 to 27 ps early (run 10). Set 10 ps after the core mean
-# at SS in a trial, it took 215 more hold buffers at global routing, where
-# the flow's timer, with both corners loaded, gives axil_clk the slow
-# latency up to its divider at the fast corner too.
+# The axil path is mostly cells (divider, inverter, buffers, test mux),
+# while the core tree's delay is partly wire, which does not speed up from
+# SS to FF. With LVT and RVT cells the axil registers arrived 20 ps ahead of
+# the core registers at FF in run 11 while matched at SS (the core tree
+# takes 0.63 of its SS delay at FF, the RVT divider, inverter, buffer and
+# mux about 0.50). SLVT cells keep 0.56 to 0.63 of their SS delay at FF, so
+# every cell from the divider to the axil registers, and the delay buffers
+# below, is SLVT, which brings the FF gap to about a third.
+utl::report "clock: [clock_swap_to_slvt $divider] cells from the axil divider to its registers swapped to SLVT"
+
+# Delay buffers bring the axil mean to 8 ps after the core mean at SS. In
+# a trial with the SLVT path matched to the core mean, the axil mean was
+# 3.3 ps ahead of the core's at FF, and six direct register paths from
+# axil_clk into core_clk registers on late leaves (clear_request_q to
+# clear_seen_q) kept a hold buffer each, 5 ps short of the 10 ps margin
+# without it at FF. The worst path the other way had 18.7 ps of hold slack
+# at FF with no buffer. With 8 ps the axil mean is expected about 3 ps
+# after the core's at FF. An axil mean 10 ps after the core's at SS took 215 more
+# hold buffers at global routing in an earlier trial, where the flow's
+# timer, with both corners loaded, gives axil_clk the slow latency up to
+# its source pin at the fast corner too; that stage now leaves the paths
+# between the two clocks out of its hold repair (grt_pre.tcl).
+set axil_lag 8.0
 set index 0
 foreach load [$axil_root getITerms] {
     if {![$load isInputSignal]} continue
-    clock_delay_to $load $axil_sinks $core_mean $clock_cell clkbuf_axil_delay_$index
+    # Whole buffers up to half a buffer short of the target, then flavour
+    # swaps, which can only slow an SLVT chain
+    clock_delay_to $load $axil_sinks [expr {$core_mean + $axil_lag - 11.0}] BUFx4_ASAP7_75t_SL clkbuf_axil_delay_$index
+    clock_delay_tune $axil_sinks [expr {$core_mean + $axil_lag}] clkbuf_axil_delay_$index
     incr index
 }
 
@@ -239,15 +264,42 @@ foreach load [$axil_root getITerms] {
 # test clock gate and the muxes. The gate is copied to each mux, and the copies
 # are fed from a trunk buffer at the core_clk pin through repeaters, so that
 # the port net carries one light load more. Delay buffers at each mux input
-# bring its tree's mean arrival to 10 ps ahead of the core mean. The rx and
-# AXI inputs have no minimum delay in shift mode. The lane capture registers
-# took 459 hold buffers in a trial with this lead and 242 with 20 ps, but
-# with 20 ps two lane means ended 32 to 34 ps ahead of the core mean after
-# repair, outside the stage check's 25 ps. With the axil tree at the core
-# mean, run 11 missed shift hold on 36 AXI inputs by up to 3.4 ps at FF,
-# with those registers the latest sinks of the shift-mode skew.
+# bring its tree's mean arrival to a lead ahead of the core mean.
+#
+# The rx and AXI inputs have no minimum delay in shift mode, counted from
+# the mean arrival of all scan_clk registers, so their registers need hold
+# buffers unless their tree leads that mean by the hold check's 5% derates
+# on both clock paths, the 8 ps uncertainty and the flow's 10 ps margin.
+# The check binds at FF, where a test-mode branch keeps more of its SS delay
+# than the core tree, since its long repeated wire to the mux does not
+# speed up: in a trial, a lane 33 ps ahead of the core mean at SS led it by
+# 20 ps at FF, and each rx input kept one buffer. With the lanes 23 to 34 ps
+# ahead at the stage check the rx inputs took 237 buffers, with 32 to 49 ps
+# 163, and with 50 to 64 ps 19 (trials; 459 with a 10 ps lead in run 11).
+# The lane trees therefore lead by 42 ps, which the stage check reads about
+# 8 ps larger. Their registers are the capture registers only (104 a lane,
+# within 12 ps of each other), so the lead keeps the earliest shift-mode
+# sink at about the earliest macro clock pin. The repeaters to the muxes
+# are RVT, which keep about 0.55 of their SS delay at FF against 0.59 for
+# LVT, so that the branch leads by a little more at FF.
+#
+# The axil tree sits 5 ps after the core mean. Its registers launch the
+# paths into core_clk, and with the axil branch 28 ps ahead at the stage
+# check a trial put 83 hold buffers on them in shift mode (next_table to
+# active_table, clear_request_q to clear_seen_q); 4 ps ahead, 3. The AXI
+# inputs are repaired with a 20 ps allowance instead (shift_hold.tcl).
+# Routed, the test-mode branches arrived later against the core registers
+# than this stage estimates: the lanes by 8 to 13 ps and the axil tree by
+# 19 ps (run 11).
+#
+# Every gate copy and its repeaters are placed before any delay buffer is
+# sized, since each copy loads the trunk: sized one after the other in a
+# trial, the first branch ended 21 ps later than its target and the last
+# 8 ps earlier. Whole LVT delay buffers (about 26 ps at SS) are followed by
+# flavour swaps of 4 to 9 ps (clock_delay_tune).
 set gate_delay 30.0
-set test_lead 10.0
+set lane_test_lead 42.0
+set axil_test_lead -5.0
 set test_loads {}
 foreach entry $::clock_test_gates {
     lassign $entry clock_pin
@@ -305,6 +357,8 @@ foreach supply {VDD VSS} {
 }
 
 set index 0
+set test_leads [dict create]
+set delays {}
 foreach entry $test_loads {
     lassign $entry load sinks tap_target clock_name enable_name enable_net master
     lassign [clock_iterm_location $load] x y
@@ -327,11 +381,18 @@ foreach entry $test_loads {
     $load disconnect
     $load connect $output
     if {[llength $best_location]} {
-        clock_repeat_to [$gate findITerm $clock_name] $best_location 60000 BUFx12f_ASAP7_75t_L clkbuf_test_route_$index
+        clock_repeat_to [$gate findITerm $clock_name] $best_location 60000 BUFx12f_ASAP7_75t_R clkbuf_test_route_$index
     }
     utl::report "clock: test clock gate $index on [$best getName]"
-    clock_delay_to $load $sinks [expr {$core_mean - $test_lead}] $clock_cell clkbuf_test_delay_$index
+    set lead [expr {[[$load getInst] getName] in $axil_muxes ? $axil_test_lead : $lane_test_lead}]
+    dict set test_leads test_clock_gate_$index $lead
+    lappend delays [list $load $sinks $lead $index]
     incr index
+}
+foreach entry $delays {
+    lassign $entry load sinks lead index
+    clock_delay_to $load $sinks [expr {$core_mean - $lead}] $clock_cell clkbuf_test_delay_$index
+    clock_delay_tune $sinks [expr {$core_mean - $lead}] clkbuf_test_delay_$index
 }
 estimate_parasitics -placement
 set test_sinks {}
@@ -437,11 +498,12 @@ check_placement -verbose
 
 # Every tree is measured again as placed. The stage stops when a leaf mean
 # is more than 25 ps from its tree's mean, a macro lead is outside 5 to
-# 55 ps (planned 30 ps), or the axil mean or a test-mode branch mean is more
-# than 25 ps from the core mean: each of these would use up a large part of
+# 55 ps (planned 30 ps), the axil mean is more than 25 ps from the core
+# mean, or a test-mode branch mean is more than 25 ps from the test lead
+# ahead of the core mean: each of these would use up a large part of
 # the 80 ps skew target, or the macros' hold, before routing. The leaf
 # figure was 20 ps until the tree builder's dummy loads were removed. The
 # gated leaves of one lane's alignment slots, which sit behind a branch pad
 # and an ICGx1, then ended 21 to 24 ps after the core mean after timing
 # repair, with the core spread at 42 ps (run 10: 19.1 and 36 ps).
-clock_check_trees 25.0 5.0 55.0 25.0 1
+clock_check_trees 25.0 5.0 55.0 25.0 1 $test_leads

@@ -18,6 +18,28 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
 set corner $::env(CORNERS)
+
+# The axil and core means at this corner, as a record of how far apart the
+# two domains are at FF as well as at SS (the tree stage matches them at SS)
+source [file dirname [info script]]/clock_tree.tcl
+set block [ord::get_db_block]
+set divider [clock_divider axil_clk]
+set axil_sinks [clock_sinks [[[clock_source_inst axil_clk] findITerm Y] getNet]]
+set others [dict create]
+foreach iterm $axil_sinks { dict set others $iterm 1 }
+foreach lane {0 1 2 3} {
+    foreach iterm [clock_sinks [[$block findBTerm rx_clk$lane] getNet]] { dict set others $iterm 1 }
+}
+set core_registers {}
+foreach iterm [clock_sinks [[$block findBTerm core_clk] getNet]] {
+    if {[$iterm getInst] ne $divider && ![[[$iterm getInst] getMaster] isBlock] && ![dict exists $others $iterm]} {
+        lappend core_registers $iterm
+    }
+}
+lassign [clock_spread $core_registers] core_mean
+lassign [clock_spread $axil_sinks] axil_mean
+utl::report [format "func hold, %s: axil_clk mean %.1f ps, core_clk mean %.1f ps, axil %+.1f ps from the core" \
+    $corner $axil_mean $core_mean [expr {$axil_mean - $core_mean}]]
 utl::report "func hold, $corner: worst hold [sta::format_time [sta::worst_slack_cmd min] 4] before repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 utl::report "func hold, $corner: worst hold [sta::format_time [sta::worst_slack_cmd min] 4] after repair"

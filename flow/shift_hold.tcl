@@ -18,14 +18,27 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The reset inputs are repaired as if they could change 30 ps before the
-# scan_clk edge: routing took 15 ps (run 05) and 10 ps (run 07) from their
+# The core and axil reset inputs are repaired as if they could change 30 ps
+# before the scan_clk edge: routing took 15 ps (run 05) and 10 ps (run 07) from their
 # shift hold into the axil reset synchronizer, whose registers are clocked
 # through the test clock delay buffers. Applied to every input in run 10,
 # the same figure put 276 buffers on the lane inputs and 113 on the AXI
 # inputs that no sign-off view needed, so the other inputs keep the shift
 # SDC's own budget and the flow's 10 ps margin.
-set_input_delay {*}[at_mean_arrival scan_clk] -min -30 [get_ports *rst_n*]
+set_input_delay {*}[at_mean_arrival scan_clk] -min -30 [get_ports {core_rst_n axil_rst_n}]
+
+# The lane reset inputs go to synchronizers behind the lane test-mode
+# branches, which arrived 8 to 13 ps later once routed than the tree stage
+# estimates (run 11). At 30 ps they took six or seven buffers each in a
+# trial; they are repaired as if they could change 15 ps before the edge.
+set_input_delay {*}[at_mean_arrival scan_clk] -min -15 [get_ports rx_rst_n*]
+
+# The AXI inputs are captured behind the axil test-mode branch, which
+# arrived 19 ps later against the core registers once routed than the tree
+# stage estimates (run 11), and 36 of them missed shift hold by up to 3.4 ps
+# at FF after repair to the 10 ps margin. They are repaired as if they could
+# change 20 ps before the scan_clk edge, which covers that drift.
+set_input_delay {*}[at_mean_arrival scan_clk] -min -20 [get_ports {axil_*} -filter "direction == input"]
 
 utl::report "shift hold: worst hold [sta::format_time [sta::worst_slack_cmd min] 4] before repair"
 repair_timing -hold -hold_margin 10
