@@ -491,22 +491,24 @@ The findings are listed in the following table.
        -15.6 ps at FF and -10.6 ps at SS with no buffer, so each of the 132
        ports would keep about two.
      - Minor
-     - The test-mode delay buffers bring each lane tree to 20 ps ahead of the
-       core mean.
-     - Shift hold of run 11, ``count_cells.py``
+     - The test-mode delay buffers bring each lane tree ahead of the core
+       mean: 10 ps in run 11 (459 buffers), then 42 ps after trials showed
+       that FF binds and that the rx data inputs keep one buffer each up to
+       about 49 ps at the stage check (section 12.5 of the specification).
+     - Shift hold and ``count_cells.py`` of runs 11 and 13
    * - V4
      - axil_clk matched at SS arrived 25 ps ahead of core_clk at FF (160.3
        against 185.2 ps), with no shared clock path, so every short path
        from axil_clk to core_clk carried a hold buffer at FF.
      - Minor
-     - Open. Functional hold is now repaired one corner a session, which
-       removes the buffers that no sign-off view needs. Clocking the
-       divider from the core tree's root net, so that the two trees share
-       their first stage, raised that net's slew from 55 to 81 ps on
-       placement parasitics in a trial, and an axil mean 10 ps after the
-       core's at SS took 215 more hold buffers at global routing. Both were
-       dropped.
-     - ``check_clocks.py`` of run 11 at SS and FF
+     - Every cell from the divider to the axil registers is SLVT, whose
+       delay scales from SS to FF like the core tree's, and the axil mean is
+       set 8 ps after the core mean at SS (section 12.3). Earlier tries were
+       dropped: clocking the divider from the core tree's root net raised
+       that net's slew from 55 to 81 ps on placement parasitics, and an
+       axil mean 10 ps after the core's at SS took 215 more hold buffers at
+       global routing (see V10).
+     - ``check_clocks.py`` and ``count_cells.py`` of run 13
    * - V5
      - ``clock_flatten_tree`` kept the leaf buffers below the capture gate
        where the tree builder's dummy-load inverters still hung on them,
@@ -537,4 +539,38 @@ The findings are listed in the following table.
      - Serious
      - No skew latch behind a first stage, whose second stage follows it in
        the chain.
+     - Crossings check of runs 12 and 13
+   * - V9
+     - Found by a trial on run 12's placement, not by the review. The test
+       clock gate copies were sized one after the other, each with its
+       delay buffers, while each later copy loaded the trunk further: the
+       first branch ended 21 ps after its target at the stage check and the
+       last 8 ps ahead.
+     - Minor
+     - Every copy and its repeaters are placed before any delay buffer is
+       sized, and whole delay buffers are followed by flavour swaps of 4 to
+       9 ps.
+     - Tree stage log of run 13 (each branch within 12 ps of its target)
+   * - V10
+     - Found by counting run 11's hold buffers by the stage that inserted
+       them. Global routing repairs hold with both corners loaded, where the
+       timer gives axil_clk the slow corner's latency up to its source pin
+       at the fast corner too, and it put 130 buffers on paths between
+       axil_clk and core_clk that no sign-off view needed (130 of its 132).
+     - Minor
+     - The global routing stage alone leaves those paths out of its hold
+       repair (``flow/grt_pre.tcl``); their hold is repaired one corner a
+       session after the trees and reported routed by the ECO stage.
+     - Global routing log and ``count_cells.py`` of run 13
+   * - V11
+     - Found by a trial on run 12's placement. A direct register path
+       between axil_clk and core_clk has no shared clock path below the
+       core_clk pin, so with the trees matched the derates, the uncertainty
+       and the flow's margin ask for about 40 ps of data delay at FF against
+       about 30 ps of clock-to-output. The six ``clear_request_q`` to
+       ``clear_seen_q`` paths kept seven hold buffers (two at FF in func
+       mode, five in shift mode).
+     - Minor
+     - Not fixed in run 13. The launching registers of such paths are RVT
+       in the following commit.
      - Not yet run

@@ -994,29 +994,35 @@ trunk buffer at the core_clk pin feeds the copies through ``BUFx12f``
 repeaters every 60 um, so that the pin net carries one light load more.
 Every copy and its repeaters are placed first, since each loads the trunk;
 delay buffers at each mux input then bring that tree's mean arrival to a
-lead ahead of the core mean. Sized one after the other in a trial, the
-first branch ended 21 ps after its target and the last 8 ps before it.
+lead ahead of the core mean: whole LVT ``BUFx4`` buffers (about 26 ps at
+SS), then flavour swaps of 4 to 9 ps (``clock_delay_tune``). Sized one
+after the other in a trial, the first branch ended 21 ps after its target
+and the last 8 ps before it.
 
 The rx and AXI inputs have no minimum delay in shift mode, counted from the
 mean arrival of all scan_clk registers, so their registers need hold
 buffers unless their tree leads that mean by the hold check's 5% derates on
-both clock paths, the 8 ps uncertainty and the flow's 10 ps margin. With a
-10 ps lead the rx inputs took 459 hold buffers (run 11); in a trial with
-25 ps (the lane means 23 to 34 ps ahead of the core mean at the stage
-check) they took 237, FF binding, each path about 8 ps short without its
-buffer. The lane trees therefore lead by 37 ps. Their registers are the
-capture registers only (104 a lane, within 12 ps of each other), so the
-lead moves the earliest shift-mode sink no further than about the earliest
-macro clock pin.
+both clock paths, the 8 ps uncertainty and the flow's 10 ps margin. The
+check binds at FF, where a test-mode branch keeps more of its SS delay than
+the core tree, since its long repeated wire to the mux does not speed up.
+With a 10 ps lead the rx inputs took 459 hold buffers (run 11). In trials on
+run 12's placement, lane branches 23 to 34 ps ahead of the core mean at the
+stage check left 237, 32 to 49 ps left 163 (one on every rx data input) and
+50 to 64 ps left 19, on the lane resets (``runs/12_candidate.rst``). The
+lane trees therefore lead by 42 ps, which the stage check reads about 8 ps
+larger. Their registers are the capture registers only (104 a lane, within
+12 ps of each other), so the lead keeps the earliest shift-mode sink at
+about the earliest macro clock pin. The repeaters to the muxes are RVT,
+which keep about 0.55 of their SS delay at FF against 0.59 for LVT.
 
-The axil tree leads by 5 ps only. Its registers launch the paths into
-core_clk, which meet hold in func mode with the two trees matched, and an
-earlier axil tree in shift mode would put hold buffers on them. The AXI
-inputs are instead repaired with a 20 ps allowance (section 12.9). Routed,
-the test-mode branches arrived later against the core registers than the
-tree stage estimates, the lanes by 8 to 13 ps and the axil tree by 19 ps
-(run 11), and run 11, with the axil tree at the core mean, missed shift
-hold on 36 AXI inputs by up to 3.4 ps at FF.
+The axil tree sits 5 ps after the core mean in test mode. Its registers
+launch the paths into core_clk, and with the axil branch 28 ps ahead at the
+stage check a trial put 83 hold buffers on them in shift mode; 4 ps ahead,
+3. The AXI inputs are instead repaired with a 20 ps allowance (section
+12.9). Routed, the test-mode branches arrived later against the core
+registers than the tree stage estimates, the lanes by 8 to 13 ps and the
+axil tree by 19 ps (run 11), and run 11, with the axil tree at the core
+mean, missed shift hold on 36 AXI inputs by up to 3.4 ps at FF.
 
 12.6 Stage check
 ----------------

@@ -464,6 +464,80 @@ foreach inst [$block getInsts] {
 }
 utl::report "clock: [llength [lsort -unique $swapped]] registers in front of macro inputs swapped to RVT"
 
+# Short register paths between axil_clk and core_clk (a register's output
+# into the other domain's D pin through one gate at most, buffers and
+# inverters aside) have no shared clock path below the core_clk pin, so
+# with the two trees matched the 5% derates on both clock paths, the 8 ps
+# uncertainty and the flow's margin ask for about 40 ps of data delay at FF,
+# against about 30 ps of clock-to-output. In a trial the six clear_request_q
+# to clear_seen_q paths (through the reset NOR) kept seven hold buffers that
+# way, two at FF in func mode and five in shift mode. Their launching
+# registers are swapped to RVT, like those in front of the macros, for
+# about 7 ps more clock-to-output at FF, where their setup slack at SS on
+# this stage's estimate is over 150 ps.
+set axil_registers [dict create]
+foreach iterm $axil_sinks { dict set axil_registers [[$iterm getInst] getName] 1 }
+set lane_registers [dict create]
+foreach lane {0 1 2 3} {
+    foreach iterm [clock_sinks [[$block findBTerm rx_clk$lane] getNet]] {
+        dict set lane_registers [[$iterm getInst] getName] 1
+    }
+}
+estimate_parasitics -placement
+set crossing [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^SDFH[^_]*_ASAP7_75t_L$} [$master getName]]} continue
+    set name [$inst getName]
+    if {[dict exists $lane_registers $name]} continue
+    set from_axil [dict exists $axil_registers $name]
+    set queue {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [list [$iterm getNet] 0 0] }
+    }
+    set hit 0
+    while {[llength $queue] && !$hit} {
+        lassign [lindex $queue 0] net depth gates
+        set queue [lrange $queue 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set target [$load getInst]
+            set target_master [$target getMaster]
+            set target_name [$target_master getName]
+            if {[$target_master isBlock]} continue
+            if {[clock_is_register $target_master] || [clock_is_gate $target_master]} {
+                if {[regexp {^SDFH} $target_name] && [[$load getMTerm] getName] eq "D"} {
+                    set other [$target getName]
+                    if {![dict exists $lane_registers $other]
+                        && [dict exists $axil_registers $other] != $from_axil} { set hit 1 }
+                }
+                continue
+            }
+            set logic [expr {![regexp {^(BUF|HB|INV)} $target_name]}]
+            if {$depth >= 3 || $gates + $logic > 1} continue
+            foreach output [$target getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [list [$output getNet] [expr {$depth + 1}] [expr {$gates + $logic}]]
+                }
+            }
+        }
+    }
+    if {!$hit} continue
+    set slack 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set value [get_property $pin slack_max]
+        if {$value ne "" && $value < $slack} { set slack $value }
+    }
+    if {$slack > 150.0} { dict set crossing $name $inst }
+}
+dict for {name inst} $crossing {
+    regexp {^(SDFH[^_]*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> stem
+    $inst swapMaster [[ord::get_db] findMaster ${stem}_ASAP7_75t_R]
+}
+utl::report "clock: [dict size $crossing] registers on short paths between axil_clk and core_clk swapped to RVT"
+
 # -----------------------------------------------------------------------------
 # Scan chains along the trees
 # -----------------------------------------------------------------------------
