@@ -492,10 +492,12 @@ The findings are listed in the following table.
        ports would keep about two.
      - Minor
      - The test-mode delay buffers bring each lane tree ahead of the core
-       mean: 10 ps in run 11 (459 buffers), then 42 ps after trials showed
-       that FF binds and that the rx data inputs keep one buffer each up to
-       about 49 ps at the stage check (section 12.5 of the specification).
-     - Shift hold and ``count_cells.py`` of runs 11 and 13
+       mean: 10 ps in runs 11 and 12 (459 and 461 buffers), 42 ps in runs 13
+       and 14 (23 buffers, but see V12 and V13), 20 ps since, with the rx
+       data inputs repaired with a 10 ps allowance (section 12.5 of the
+       specification).
+     - Shift hold and ``count_cells.py`` of runs 11 to 14; the current
+       setting not yet run
    * - V4
      - axil_clk matched at SS arrived 25 ps ahead of core_clk at FF (160.3
        against 185.2 ps), with no shared clock path, so every short path
@@ -571,6 +573,27 @@ The findings are listed in the following table.
        ``clear_seen_q`` paths kept seven hold buffers (two at FF in func
        mode, five in shift mode).
      - Minor
-     - Not fixed in run 13. The launching registers of such paths are RVT
-       in the following commit.
+     - The launching registers of such paths are RVT (six registers).
+     - Run 14: no axil-core buffer at FF in func mode, three in shift mode
+   * - V12
+     - Found by run 13, not by the review. With the lane trees 42 ps ahead
+       of the core mean in test mode, each lane's EB write clock pin, which
+       leads its lane's registers by 30 ps for the macro's input hold,
+       became the earliest shift-mode sink, and shift skew at SS rose to
+       91.0 ps against the 80 ps limit. The plan had counted the lane
+       registers only.
+     - Serious
+     - The lane lead is back to 20 ps, for an expected shift skew of about
+       67 ps, and the rx data inputs keep their shift-mode hold buffers
+       (V13).
+     - Not yet run
+   * - V13
+     - Found by runs 13 and 14. Seven lane 1 rx inputs met the flow's 10 ps
+       shift hold margin on placement parasitics without a buffer and missed
+       hold by 1.2 and 1.4 ps at FF once routed: the lane branches arrive
+       about 10 ps later against the mean once routed, and lane 1's, with
+       the longest repeated wire to its mux, leads least at FF.
+     - Serious
+     - The rx data inputs are repaired in shift mode as if they could
+       change 10 ps before the scan_clk edge.
      - Not yet run

@@ -935,7 +935,8 @@ macro inputs have more than 500 ps of setup slack at SS.
 The divider flop is clocked from the core_clk pin, ahead of the core tree, so
 that the axil tree starts where the core tree does and its sinks can be
 placed at the core mean arrival. Delay buffers after the divider's clock
-buffer bring the axil mean to the core mean at SS. The axil path is mostly
+buffer bring the axil mean to the core mean at SS, or just after it
+(below). The axil path is mostly
 cells (the divider, an inverter, buffers and the test clock mux), while the
 core tree's delay is partly wire, which does not speed up from SS to FF. The
 core tree keeps about 0.63 of its SS delay at FF; RVT cells keep about 0.50,
@@ -946,10 +947,23 @@ at SS (run 11), and the paths from axil_clk to core_clk took 111 hold
 buffers at FF. Every cell from the divider to the axil registers (the
 divider itself, the inverter, the clock buffer, the test clock mux and the
 axil tree's buffers; 23 cells) is therefore swapped to SLVT in the tree
-stage, and the delay buffers are SLVT ``BUFx4``. In a trial on the same
-placement, the stage's estimate put the axil mean 1.7 ps ahead of the core
-mean at SS and 3.3 ps ahead at FF, and the fast-corner hold repair put 3
-buffers on the paths between the two domains.
+stage, and the delay buffers are SLVT ``BUFx4``, followed by flavour swaps
+of 4 to 9 ps (``clock_delay_tune``). The axil mean is set 8 ps after the
+core mean at SS. In a trial on run 12's placement (12e in
+``runs/12_candidate.rst``), the stage's estimate put the axil mean 2.3 ps
+after the core mean at SS and 2.2 ps ahead of it at FF.
+
+With the trees matched, the short register paths between the two domains
+still need about 40 ps of data delay at FF, since they share no clock path
+below the core_clk pin: the 5% derates on both clock paths take about
+21 ps, the uncertainty 8 ps and the flow's margin 10 ps, against about
+30 ps of clock-to-output. In that trial the six ``clear_request_q`` to
+``clear_seen_q`` paths, through one reset gate, kept seven hold buffers,
+two at FF in func mode and five in shift mode. The launching registers of
+such paths (a register into the other domain's D pin through one gate at
+most, buffers and inverters aside, with more than 150 ps of setup slack)
+are swapped to RVT, for about 7 ps more clock-to-output at FF; that
+selects the six ``clear_request_q`` registers.
 
 A mean set 10 ps after the core's at SS took 215 more hold buffers at global
 routing in a trial, since the flow's timer, with both corners loaded, gives
@@ -1008,12 +1022,19 @@ the core tree, since its long repeated wire to the mux does not speed up.
 With a 10 ps lead the rx inputs took 459 hold buffers (run 11). In trials on
 run 12's placement, lane branches 23 to 34 ps ahead of the core mean at the
 stage check left 237, 32 to 49 ps left 163 (one on every rx data input) and
-50 to 64 ps left 19, on the lane resets (``runs/12_candidate.rst``). The
-lane trees therefore lead by 42 ps, which the stage check reads about 8 ps
-larger. Their registers are the capture registers only (104 a lane, within
-12 ps of each other), so the lead keeps the earliest shift-mode sink at
-about the earliest macro clock pin. The repeaters to the muxes are RVT,
-which keep about 0.55 of their SS delay at FF against 0.59 for LVT.
+50 to 64 ps left 19, on the lane resets (``runs/12_candidate.rst``). Runs 13
+and 14 led by 42 ps (about 52 ps at the stage check), which left 23, but
+each lane's EB write clock pin, which leads its lane's registers by 30 ps
+for the macro's input hold, then became the earliest shift-mode sink, and
+shift skew at SS rose to 91.0 ps. Seven lane 1 inputs also met the flow's
+margin without a buffer on placement parasitics and missed hold by up to
+1.4 ps at FF once routed. The lane trees therefore lead by 20 ps, for an
+expected shift skew of about 67 ps at SS, and the rx data inputs are
+repaired with a 10 ps allowance (section 12.9). This setting has not run
+through sign-off yet. The repeaters to the muxes are RVT, which keep about
+0.55 of their SS delay at FF against 0.59 for LVT; SLVT repeaters every
+30 um in place of RVT every 60 um left two buffers on most rx inputs in a
+trial with a 25 ps lead.
 
 The axil tree sits 5 ps after the core mean in test mode. Its registers
 launch the paths into core_clk, and with the axil branch 28 ps ahead at the
@@ -1117,7 +1138,9 @@ change 30 ps before the scan_clk edge, since routing took 15 ps (run 05)
 and 10 ps (run 07) from their hold into the axil reset synchronizer, and
 the AXI inputs as if they could change 20 ps before it, since the axil
 test-mode branch arrived 19 ps later once routed than the tree stage
-estimates (run 11). Applied to every input in run 10, 30 ps put 276
+estimates (run 11), the lane resets 15 ps before it and the rx data inputs
+10 ps before it, since the lane branches arrived 8 to 13 ps later (runs 11,
+13 and 14). Applied to every input in run 10, 30 ps put 276
 buffers on the lane inputs and 113 on the AXI inputs that no sign-off view
 needed, so the rx inputs keep the shift constraints' own budget.
 

@@ -245,7 +245,7 @@ utl::report "clock: [clock_swap_to_slvt $divider] cells from the axil divider to
 # timer, with both corners loaded, gives axil_clk the slow latency up to
 # its source pin at the fast corner too; that stage now leaves the paths
 # between the two clocks out of its hold repair (grt_pre.tcl).
-set axil_lag 8.0
+set axil_lag 0.0
 set index 0
 foreach load [$axil_root getITerms] {
     if {![$load isInputSignal]} continue
@@ -276,12 +276,14 @@ foreach load [$axil_root getITerms] {
 # 20 ps at FF, and each rx input kept one buffer. With the lanes 23 to 34 ps
 # ahead at the stage check the rx inputs took 237 buffers, with 32 to 49 ps
 # 163, and with 50 to 64 ps 19 (trials; 459 with a 10 ps lead in run 11).
-# The lane trees therefore lead by 42 ps, which the stage check reads about
-# 8 ps larger. Their registers are the capture registers only (104 a lane,
-# within 12 ps of each other), so the lead keeps the earliest shift-mode
-# sink at about the earliest macro clock pin. The repeaters to the muxes
-# are RVT, which keep about 0.55 of their SS delay at FF against 0.59 for
-# LVT, so that the branch leads by a little more at FF.
+# Runs 13 and 14 led by 42 ps, about 52 ps at the stage check, but each
+# lane's EB write clock pin, 30 ps ahead of its lane's registers for the
+# macro's input hold, then became the earliest shift-mode sink and shift
+# skew at SS rose to 91 ps, over the 80 ps limit. The lanes therefore lead
+# by 20 ps, for about 67 ps of shift skew, and the rx data inputs keep
+# their hold buffers (shift_hold.tcl). The repeaters to the muxes are RVT,
+# which keep about 0.55 of their SS delay at FF against 0.59 for LVT, so
+# that the branch leads by a little more at FF.
 #
 # The axil tree sits 5 ps after the core mean. Its registers launch the
 # paths into core_clk, and with the axil branch 28 ps ahead at the stage
@@ -298,7 +300,7 @@ foreach load [$axil_root getITerms] {
 # 8 ps earlier. Whole LVT delay buffers (about 26 ps at SS) are followed by
 # flavour swaps of 4 to 9 ps (clock_delay_tune).
 set gate_delay 30.0
-set lane_test_lead 42.0
+set lane_test_lead 20.0
 set axil_test_lead -5.0
 set test_loads {}
 foreach entry $::clock_test_gates {

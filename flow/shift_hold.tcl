@@ -33,6 +33,12 @@ set_input_delay {*}[at_mean_arrival scan_clk] -min -30 [get_ports {core_rst_n ax
 # trial; they are repaired as if they could change 15 ps before the edge.
 set_input_delay {*}[at_mean_arrival scan_clk] -min -15 [get_ports rx_rst_n*]
 
+# The rx data inputs are repaired as if they could change 10 ps before the
+# edge, for the same drift: in runs 13 and 14 seven lane 1 inputs that had
+# met the 10 ps margin here without a buffer missed shift hold by 1.2 and
+# 1.4 ps at FF once routed.
+set_input_delay {*}[at_mean_arrival scan_clk] -min -10 [get_ports {rx_data* rx_valid*}]
+
 # The AXI inputs are captured behind the axil test-mode branch, which
 # arrived 19 ps later against the core registers once routed than the tree
 # stage estimates (run 11), and 36 of them missed shift hold by up to 3.4 ps

@@ -73,7 +73,8 @@ Trials on its placement
 The tree stage and the hold stages were run again on run 12's placement
 (copied into a build of their own, 4 threads, stage check reporting only),
 to find the causes of the two misses. Counts are at the end of the hold
-stages, before global routing.
+stages, before global routing, from ``count_cells.py`` with run 11's
+sign-off clocks (lockup latches left out, since their names differ).
 
 =====  ==========================================  =====  =====  =====  =====
 Trial  Tree stage                                  Lane   axil-  Other  Total
@@ -88,8 +89,9 @@ Trial  Tree stage                                  Lane   axil-  Other  Total
        rx resets 15 ps
 12d    as 12c; axil 8 ps after the core mean       19     89     620    1,483
        at SS, flavour-swap tuning
-12e    commit 4923109: LVT delay buffers with      (see run 13)
-       tuning, lanes 42 ps, axil -5 ps
+12e    commit 4923109 (run 13): LVT delay         20     7      682    1,464
+       buffers with tuning, lanes 42 ps, axil
+       5 ps after the core mean
 =====  ==========================================  =====  =====  =====  =====
 
 What the trials showed:
@@ -110,3 +112,9 @@ What the trials showed:
 * An axil branch 28 ps ahead of the core mean in shift mode put 83 buffers
   on the axil to core paths (``next_table`` to ``active_table``), and whole
   RVT delay buffers (35 ps at SS) missed their targets by up to 16 ps (12c).
+* With whole LVT delay buffers and flavour swaps every branch ended within
+  4 ps of its target when sized (12e). The seven axil-core buffers left
+  were all on the six ``clear_request_q`` to ``clear_seen_q`` paths, whose
+  clock arrivals differed by only 2 to 3 ps at FF: with no shared clock
+  path, the derates, the uncertainty and the margin ask for more data delay
+  than the register's clock-to-output gives (specification section 12.3).

@@ -153,6 +153,42 @@ from the stage named. Area is standard-cell area without tap and fill cells.
      - 0
      - 0 (sign-off)
      - 8,550 (sign-off)
+   * - 12
+     - eda1ac3
+     - GDS from a clean checkout, full sign-off (SIGNOFF FAIL: record only)
+     - +12.1 (sign-off)
+     - 0 (sign-off)
+     - +4.2 func, +0.3 shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,545 (sign-off)
+   * - 12a-e
+     - 4923109 and working copies
+     - tree and hold stages on run 12's placement (trials)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 13
+     - 4923109
+     - GDS from a clean checkout, full sign-off (SIGNOFF FAIL: shift hold, record)
+     - +11.5 (sign-off)
+     - 0 (sign-off)
+     - +3.8 func, -1.2 shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,509 (sign-off)
+   * - 14
+     - e007f86
+     - GDS from a clean checkout, full sign-off (SIGNOFF FAIL: shift hold, record)
+     - +17.8 (sign-off)
+     - 0 (sign-off)
+     - +3.6 func, -1.4 shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,510 (sign-off)
 
 2. Records
 ==========
@@ -170,3 +206,6 @@ Each run that decided something has a short record.
 * ``09_release.rst``: the release run, SIGNOFF PASS, with ``09_worst_paths.txt`` and ``09_handoff.txt``
 * ``10_release.rst``: release 1.0.1, the clock-path slew limit, the ECO stage timed as sign-off, hand-off views of plain SDC and models of both modes, SIGNOFF PASS, with ``10_worst_paths.txt`` and ``10_handoff.txt``
 * ``11_release.rst``: release 1.1 run, scan chains along the trees, two-level lane trees, hold one corner a session, hold buffers from 5,747 to 1,991, SIGNOFF FAIL on crossings and shift hold, the routed ECO attempt, with ``11_worst_paths.txt``
+* ``12_candidate.rst``: no skew latch behind a first stage; every sign-off check but the record passed; trials 12a to 12e on its placement (axil path in SLVT, test-mode leads, lane-input hold buffers against the lead)
+* ``13_candidate.rst``: axil path in SLVT, lane test-mode lead of 42 ps, hold buffers 1,469; SIGNOFF FAIL on shift hold (lane 1 inputs) and shift skew 91 ps
+* ``14_candidate.rst``: RVT launching flops on the axil-to-core paths, the job's before-and-after table against run 10, with ``14_worst_paths.txt`` and the layout picture

@@ -55,23 +55,35 @@ following.
 **Release 1.0** (commit 51e767b, run 09, `runs/09_release.rst`) stays
 reproducible from its commit.
 
-**Release 1.1 is not signed off yet.** Its flow (commit af2bcb2) cuts hold
-buffers at their causes with the RTL, outline, floorplan, constraints and limits above: the
+**Release 1.1 is not signed off yet.** Its flow cuts hold buffers at their
+causes with the RTL, outline, floorplan, constraints and limits above: the
 scan chains are stitched again along the clock trees, the lane trees are two
 SLVT levels below their test muxes, registers in front of macro inputs are
-RVT, the tree builder's dummy loads are gone, and functional hold is repaired
-one corner a session. Run 11 (a clean run of af2bcb2, `runs/11_release.rst`)
-brought the hold buffers from 5,747 to 1,991, the instances from 63,620 to
-59,699, cell area to 8,550 um2 and power to 95.9 mW (16.1 mW without the
-macros, against 17.0), with func setup at SS of +11.5 ps. It failed sign-off
-on twelve lockup latches behind synchronizer first stages (crossings), on
-shift hold at SS and FF (-2.2 and -3.4 ps on AXI inputs), and `check_clocks`
-on shift-mode skew (82.7 ps at SS). A routed ECO stage for the first two
-could not route its edits (the incremental detailed route went to 970,668
-violations) and was withdrawn. The tree stage of the current commit puts no
-lockup latch behind a synchronizer's first stage and brings the axil tree,
-like the lane trees, 10 ps ahead of the core mean in test mode; neither
-change has run through sign-off yet.
+RVT, the tree builder's dummy loads are gone, functional hold is repaired
+one corner a session, and global routing leaves the paths between axil_clk
+and core_clk out of its hold repair. Four clean runs of it have been made,
+each recorded in `runs/`:
+
+- Run 11 (af2bcb2): 1,991 hold buffers against 5,747, 59,699 instances
+  against 63,620, 95.9 mW against 96.8; failed crossings, shift hold and
+  shift skew (82.7 ps).
+- Run 12 (eda1ac3, `runs/12_candidate.rst`): every sign-off check passed
+  but `record`, which failed on the cell area and endpoint count that the
+  job moved (8,544.6 um2 against the recorded 8,761.4), and every own check
+  passed, with shift skew at 63.9 ps. It keeps 461 hold buffers on the lane
+  inputs and 244 on the axil-core paths, against the job's 150 and none.
+- Run 13 (4923109, `runs/13_candidate.rst`): the axil path in SLVT keeps
+  axil_clk within 8 ps of core_clk across the corners (19 ps in run 12), and
+  test-mode leads of 42 ps on the lane trees bring the lane-input hold
+  buffers to 23 and the axil-core ones to 7 (1,469 in all, 59,158
+  instances). It failed sign-off on shift hold at FF (-1.2 ps on seven
+  lane 1 inputs) and `check_clocks` on shift skew (91.0 ps), since the lane
+  EB write clock pins became the earliest shift-mode sinks.
+- Run 14 (e007f86, `runs/14_candidate.rst`): run 13 with the launching
+  registers of the six short axil-to-core paths in RVT.
+
+The current commit's tree stage has not run through sign-off since
+(see Open items).
 
 | Target | Limit | Measured (run 10) | Source | Met |
 | --- | --- | --- | --- | --- |
