@@ -584,8 +584,8 @@ The findings are listed in the following table.
        registers only.
      - Serious
      - The lane lead is back to 20 ps, for an expected shift skew of about
-       67 ps, and the rx data inputs keep their shift-mode hold buffers
-       (V13).
+       70 ps, and the rx data inputs keep their shift-mode hold buffers
+       (V13): 369 in a tree-stage trial (12g), over the job's 150.
      - Not yet run
    * - V13
      - Found by runs 13 and 14. Seven lane 1 rx inputs met the flow's 10 ps

@@ -935,8 +935,7 @@ macro inputs have more than 500 ps of setup slack at SS.
 The divider flop is clocked from the core_clk pin, ahead of the core tree, so
 that the axil tree starts where the core tree does and its sinks can be
 placed at the core mean arrival. Delay buffers after the divider's clock
-buffer bring the axil mean to the core mean at SS, or just after it
-(below). The axil path is mostly
+buffer bring the axil mean to the core mean at SS. The axil path is mostly
 cells (the divider, an inverter, buffers and the test clock mux), while the
 core tree's delay is partly wire, which does not speed up from SS to FF. The
 core tree keeps about 0.63 of its SS delay at FF; RVT cells keep about 0.50,
@@ -948,10 +947,14 @@ buffers at FF. Every cell from the divider to the axil registers (the
 divider itself, the inverter, the clock buffer, the test clock mux and the
 axil tree's buffers; 23 cells) is therefore swapped to SLVT in the tree
 stage, and the delay buffers are SLVT ``BUFx4``, followed by flavour swaps
-of 4 to 9 ps (``clock_delay_tune``). The axil mean is set 8 ps after the
-core mean at SS. In a trial on run 12's placement (12e in
-``runs/12_candidate.rst``), the stage's estimate put the axil mean 2.3 ps
-after the core mean at SS and 2.2 ps ahead of it at FF.
+of 4 to 9 ps (``clock_delay_tune``). Runs 13 and 14 set the axil mean 8 ps
+after the core mean at SS, and sign-off's mean arrivals then put the axil
+registers 16.7 ps after the core registers at SS, 11.1 ps at TT and 8.8 ps
+at FF (run 14; run 12, with LVT and RVT cells: 7.7, 19.2 and 26.9 ps
+before). The corners track within 8 ps, but the routed axil branch ends
+later than the stage estimates, so the current commit sets the axil mean
+at the core mean at SS, for an expected 9 ps after at SS and 1 ps after at
+FF; that setting has not run through sign-off yet.
 
 With the trees matched, the short register paths between the two domains
 still need about 40 ps of data delay at FF, since they share no clock path
@@ -1029,9 +1032,11 @@ for the macro's input hold, then became the earliest shift-mode sink, and
 shift skew at SS rose to 91.0 ps. Seven lane 1 inputs also met the flow's
 margin without a buffer on placement parasitics and missed hold by up to
 1.4 ps at FF once routed. The lane trees therefore lead by 20 ps, for an
-expected shift skew of about 67 ps at SS, and the rx data inputs are
-repaired with a 10 ps allowance (section 12.9). This setting has not run
-through sign-off yet. The repeaters to the muxes are RVT, which keep about
+expected shift skew of about 70 ps at SS, and the rx data inputs are
+repaired with a 10 ps allowance (section 12.9). In a tree-stage trial of
+this setting (12g) the lanes were 26 to 31 ps ahead of the core mean at the
+stage check and the rx inputs kept 369 hold buffers, two or three each. It
+has not run through sign-off yet. The repeaters to the muxes are RVT, which keep about
 0.55 of their SS delay at FF against 0.59 for LVT; SLVT repeaters every
 30 um in place of RVT every 60 um left two buffers on most rx inputs in a
 trial with a 25 ps lead.

@@ -233,18 +233,17 @@ clock_repair_slew $axil_trees $clock_slew_limit 1 clkbuf_slew_axil
 # below, is SLVT, which brings the FF gap to about a third.
 utl::report "clock: [clock_swap_to_slvt $divider] cells from the axil divider to its registers swapped to SLVT"
 
-# Delay buffers bring the axil mean to 8 ps after the core mean at SS. In
-# a trial with the SLVT path matched to the core mean, the axil mean was
-# 3.3 ps ahead of the core's at FF, and six direct register paths from
-# axil_clk into core_clk registers on late leaves (clear_request_q to
-# clear_seen_q) kept a hold buffer each, 5 ps short of the 10 ps margin
-# without it at FF. The worst path the other way had 18.7 ps of hold slack
-# at FF with no buffer. With 8 ps the axil mean is expected about 3 ps
-# after the core's at FF. An axil mean 10 ps after the core's at SS took 215 more
-# hold buffers at global routing in an earlier trial, where the flow's
-# timer, with both corners loaded, gives axil_clk the slow latency up to
-# its source pin at the fast corner too; that stage now leaves the paths
-# between the two clocks out of its hold repair (grt_pre.tcl).
+# Delay buffers bring the axil mean to the core mean at SS. With the SLVT
+# path the two domains track within 8 ps across the corners once routed,
+# but the axil branch arrives later against the core registers once routed
+# than here: with the axil mean set 8 ps after the core's at SS, runs 13
+# and 14 put the axil registers 16.7 ps after the core registers at SS and
+# 8.8 ps after at FF (sign-off's mean arrivals), over the job's 15 ps at
+# SS. An axil mean 10 ps after the core's at SS took 215 more hold buffers
+# at global routing in an earlier trial, where the flow's timer, with both
+# corners loaded, gives axil_clk the slow latency up to its source pin at
+# the fast corner too; that stage now leaves the paths between the two
+# clocks out of its hold repair (grt_pre.tcl).
 set axil_lag 0.0
 set index 0
 foreach load [$axil_root getITerms] {
@@ -280,8 +279,8 @@ foreach load [$axil_root getITerms] {
 # lane's EB write clock pin, 30 ps ahead of its lane's registers for the
 # macro's input hold, then became the earliest shift-mode sink and shift
 # skew at SS rose to 91 ps, over the 80 ps limit. The lanes therefore lead
-# by 20 ps, for about 67 ps of shift skew, and the rx data inputs keep
-# their hold buffers (shift_hold.tcl). The repeaters to the muxes are RVT,
+# by 20 ps, for about 70 ps of shift skew, and the rx data inputs keep
+# their hold buffers (shift_hold.tcl): 369 in a trial. The repeaters to the muxes are RVT,
 # which keep about 0.55 of their SS delay at FF against 0.59 for LVT, so
 # that the branch leads by a little more at FF.
 #

@@ -92,6 +92,11 @@ Trial  Tree stage                                  Lane   axil-  Other  Total
 12e    commit 4923109 (run 13): LVT delay         20     7      682    1,464
        buffers with tuning, lanes 42 ps, axil
        5 ps after the core mean
+12f    as 12e, with SLVT repeaters every 30 um     251    n/a    n/a    1,624
+       and a 25 ps lane lead
+12g    the current commit: lanes 20 ps, rx data    369    3      624    1,750
+       inputs with a 10 ps allowance in shift,
+       axil mean at the core mean at SS
 =====  ==========================================  =====  =====  =====  =====
 
 What the trials showed:
@@ -112,6 +117,15 @@ What the trials showed:
 * An axil branch 28 ps ahead of the core mean in shift mode put 83 buffers
   on the axil to core paths (``next_table`` to ``active_table``), and whole
   RVT delay buffers (35 ps at SS) missed their targets by up to 16 ps (12c).
+* SLVT repeaters every 30 um in place of RVT every 60 um made the lanes'
+  lead at FF smaller, not larger: with the lanes 31 to 36 ps ahead at the
+  stage check, lanes 1 to 3 kept two buffers on each rx input (12f; lane
+  inputs counted by tracing the ports, totals from the stage logs).
+* With the lanes 20 ps ahead (26 to 31 ps at the stage check) and the rx
+  data inputs repaired with a 10 ps allowance, they kept two or three
+  buffers each (369), and the axil mean at the core mean at SS left it
+  8.4 ps ahead at SS and 13.2 ps ahead at FF on the stage's estimate, with
+  three axil-core buffers at FF (12g). Neither has run through routing.
 * With whole LVT delay buffers and flavour swaps every branch ended within
   4 ps of its target when sized (12e). The seven axil-core buffers left
   were all on the six ``clear_request_q`` to ``clear_seen_q`` paths, whose

@@ -80,7 +80,12 @@ each recorded in `runs/`:
   lane 1 inputs) and `check_clocks` on shift skew (91.0 ps), since the lane
   EB write clock pins became the earliest shift-mode sinks.
 - Run 14 (e007f86, `runs/14_candidate.rst`): run 13 with the launching
-  registers of the six short axil-to-core paths in RVT.
+  registers of the six short axil-to-core paths in RVT, which left no
+  axil-core hold buffer at FF in func mode (three in shift mode; 1,456 hold
+  buffers in all, 59,155 instances, 95.81 mW, func setup at SS +17.8 ps).
+  It failed sign-off and `check_clocks` as run 13 did (shift hold at FF
+  -1.4 ps, shift skew 91.0 ps). Its record has the job's before-and-after
+  table against run 10, and the layout picture above is its GDS.
 
 The current commit's tree stage has not run through sign-off since
 (see Open items).
@@ -111,21 +116,38 @@ The current commit's tree stage has not run through sign-off since
 
 ## Open items
 
-Nothing stands in `signoff/pending`. What remains open or weak:
+`signoff/pending` lists the sign-off items that run 14, the latest clean
+run, failed or moved: shift hold at TT and FF, and the record. The job's
+targets that the project's own checks measure (shift skew within 70 ps,
+lane-input and axil-core hold buffers, axil_clk within 15 ps of core_clk)
+cannot stand there, since each row must name a sign-off check; they are
+listed here. What remains open or weak:
 
-- Release 1.1: no clean run of the final flow has passed sign-off (see
-  above). Of the job's targets, run 11 missed the lane-input hold buffers
-  (459 against 150, all shift-mode buffers on the rx inputs, which have no
-  minimum delay there), axil_clk within 15 ps of core_clk at FF (20 ps early;
-  241 hold buffers on the paths between the two), hold at every corner in
-  shift mode, and shift-mode skew at SS (82.7 ps against 70 ps, and against
-  the 80 ps limit).
-
-- The instance count is 1.27 times the requirements' estimate of about
-  50,000 (56,691 cells at synthesis, before any tree or hold buffer).
-- Review items C4 and V4 (`doc/design_review.rst`): axil_clk is matched to
-  core_clk at the slow corner only, and the paths between the two meet hold
-  with buffers.
+- Release 1.1: no clean run has passed sign-off with the job's targets.
+  Run 12 passed every sign-off check but the record, with 461 lane-input
+  and 244 axil-core hold buffers; runs 13 and 14 met the lane-input and
+  axil-core buffer targets but failed shift hold at FF by 1.2 and 1.4 ps
+  on seven lane 1 inputs and shift skew at SS (91.0 ps against 70, and
+  against the 80 ps limit), since the 42 ps test-mode lead of the lane
+  trees made the lane EB write clock pins the earliest shift-mode sinks.
+  The current commit leads the lane trees by 20 ps, repairs the rx data
+  inputs with a 10 ps allowance in shift mode and sets the axil mean at
+  the core mean at SS (run 14 put it 16.7 ps after at SS and 8.8 ps after
+  at FF, against the job's 15 ps); none of this has run through sign-off.
+  In a tree-stage trial of this setting on run 12's placement (12g in
+  `runs/12_candidate.rst`) the rx inputs kept 369 hold buffers (two or
+  three each), 1,750 in all, with the lanes 26 to 31 ps ahead of the core
+  mean, which puts the expected shift skew at about 70 ps. Meeting both the
+  150-buffer target and the 70 ps shift skew needs the lane EB write clock
+  pins taken out of the lanes' test-mode lead, which no run has tried.
+- The instance count is 1.18 times the requirements' estimate of about
+  50,000 in run 14 (59,155; 56,691 cells at synthesis, before any tree or
+  hold buffer).
+- Review items C4 and V4 (`doc/design_review.rst`): with the axil path in
+  SLVT the two domains track within 8 ps across the corners (run 14), and
+  no axil-core hold buffer is left at FF in func mode, but the 8 ps set at
+  SS put the axil registers 16.7 ps after the core registers there, and
+  three shift-mode buffers remain on the `clear_request_q` paths.
 - In release 1.0.1 shift-mode skew at SS is 76.2 ps, 3.8 ps inside its 80 ps
   target. The release 1.1 tree stage allows a leaf 25 ps from its tree's
   mean (20 ps before), since six gated leaves of one lane's alignment slots
