@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 Run 12: clean run of eda1ac3, sign-off passed but for the record check
-=====================================================================
+======================================================================
 
 ``make signoff`` ran on a clean clone of commit eda1ac3 with an empty build
 folder, from 06:19 to 07:58 UTC on 2026-12-25, on 8 threads (its detailed
@@ -76,28 +76,17 @@ to find the causes of the two misses. Counts are at the end of the hold
 stages, before global routing, from ``count_cells.py`` with run 11's
 sign-off clocks (lockup latches left out, since their names differ).
 
-=====  ==========================================  =====  =====  =====  =====
-Trial  Tree stage                                  Lane   axil-  Other  Total
-                                                   in-    core
-                                                   puts
-=====  ==========================================  =====  =====  =====  =====
-12a    axil path SLVT; 25 ps lead for every        237    6      669    1,667
-       test-mode branch
-12b    as 12a; lanes 37 ps, axil 5 ps; copies      163    6      690    1,614
-       placed before delay sizing
-12c    as 12b; RVT delay buffers and repeaters;    19     89     620    1,483
-       rx resets 15 ps
-12d    as 12c; axil 8 ps after the core mean       19     89     620    1,483
-       at SS, flavour-swap tuning
-12e    commit 4923109 (run 13): LVT delay         20     7      682    1,464
-       buffers with tuning, lanes 42 ps, axil
-       5 ps after the core mean
-12f    as 12e, with SLVT repeaters every 30 um     251    n/a    n/a    1,624
-       and a 25 ps lane lead
-12g    the current commit: lanes 20 ps, rx data    369    3      624    1,750
-       inputs with a 10 ps allowance in shift,
-       axil mean at the core mean at SS
-=====  ==========================================  =====  =====  =====  =====
+=====  =================================================================================================================  ===========  =========  =====  =====
+Trial  Tree stage                                                                                                         Lane inputs  axil-core  Other  Total
+=====  =================================================================================================================  ===========  =========  =====  =====
+12a    axil path SLVT; 25 ps lead for every test-mode branch                                                              237          6          669    1,667
+12b    as 12a; lanes 37 ps, axil 5 ps; copies placed before delay sizing                                                  163          6          690    1,614
+12c    as 12b; RVT delay buffers and repeaters; lane resets 15 ps                                                         19           89         620    1,483
+12d    as 12c; axil 8 ps after the core mean at SS, flavour-swap tuning                                                   19           89         620    1,483
+12e    commit 4923109 (run 13): LVT delay buffers with tuning, lanes 42 ps, axil 5 ps after the core mean                 20           7          682    1,464
+12f    as 12e, with SLVT repeaters every 30 um and a 25 ps lane lead                                                      251          n/a        n/a    1,624
+12g    the current commit: lanes 20 ps, rx data inputs with a 10 ps allowance in shift, axil mean at the core mean at SS  369          3          624    1,750
+=====  =================================================================================================================  ===========  =========  =====  =====
 
 What the trials showed:
 

@@ -141,21 +141,21 @@ clock pins switch every cycle, added 0.29 mW.
 Job targets
 ===========
 
-================================================  ==================  ==================  ====
-Target                                            Run 10              Run 14              Met
-================================================  ==================  ==================  ====
-Hold buffers at most 2,000                        5,747               1,456               yes
-Scan-path hold buffers at most 300                3,070               8                   yes
-Lane-input hold buffers at most 150               804                 23                  yes
-axil-core paths: no hold buffer at FF (func)      242                 0 (3 in shift)      yes
-axil within 15 ps of core at SS and FF            -1 / -25            +16.7 / +8.8        no
-Instances at most 60,000                          63,620              59,155              yes
-Cell area below 8,761 um2                         8,761.4             8,509.9             yes
-Power at most 96.8 mW, non-macro lower            96.8 / 17.0         95.81 / 15.99       yes
-Func setup at SS at least +10 ps                  +12.5               +17.8               yes
-Hold at least 0 at every corner, both modes       yes                 shift TT, FF        no
-Shift skew at SS at most 70 ps                    76.2                91.0                no
-Core insertion at SS at most 340 ps               339.6               331.0               yes
-Clock-path slew within 60 ps, SS / TT / FF        48.3/46.5/46.6      46.9/40.5/41.1      yes
-Every sign-off target                             yes                 no (slack)          no
-================================================  ==================  ==================  ====
+===========================================  ==============  ===============  ===
+Target                                       Run 10          Run 14           Met
+===========================================  ==============  ===============  ===
+Hold buffers at most 2,000                   5,747           1,456            yes
+Scan-path hold buffers at most 300           3,070           8                yes
+Lane-input hold buffers at most 150          804             23               yes
+axil-core paths: no hold buffer at FF        242             0 func, 3 shift  no
+axil within 15 ps of core at SS and FF       -1 / -25        +16.7 / +8.8     no
+Instances at most 60,000                     63,620          59,155           yes
+Cell area below 8,761 um2                    8,761.4         8,509.9          yes
+Power at most 96.8 mW, non-macro lower       96.8 / 17.0     95.81 / 15.99    yes
+Func setup at SS at least +10 ps             +12.5           +17.8            yes
+Hold at least 0 at every corner, both modes  yes             shift TT, FF     no
+Shift skew at SS at most 70 ps               76.2            91.0             no
+Core insertion at SS at most 340 ps          339.6           331.0            yes
+Clock-path slew within 60 ps, SS / TT / FF   48.3/46.5/46.6  46.9/40.5/41.1   yes
+Every sign-off target                        yes             no (slack)       no
+===========================================  ==============  ===============  ===
