@@ -28,10 +28,10 @@ ended with
     SIGNOFF PASS dpin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 and every own check passed (clocks, Gray buses, cells, clock-path slew,
-four-state simulation, scan shift simulation). `signoff/pending` is empty.
-The figures below come from that run. Paths that touch the SRAM macros rest
-on their typical-only views and are estimates. Later commits change only
-records and documents.
+four-state simulation, scan shift simulation), with `signoff/pending`
+empty at that commit. The table below comes from that run. Paths that touch
+the SRAM macros rest on their typical-only views and are estimates. Later
+commits carry the release 1.1 work described after it.
 
 Release 1.0.1 keeps the RTL and floorplan of release 1.0 and changes the
 following.
