@@ -18,6 +18,14 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Hold repair may use the kit's hold buffer cells, HB1xp67 to HB4xp67, which
+# the platform's dont-use list keeps out of every other step with the other
+# xp67 cells to ease congestion. The resizer takes the buffer with the most
+# delay at the fast corner, HB4xp67 at 34 to 41 ps (FF, RVT, light load),
+# where BUFx2 gives 13 to 19 ps, so a path short of 20 to 35 ps gets one
+# cell in place of two or three.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+
 # The core and axil reset inputs are repaired as if they could change 30 ps
 # before the scan_clk edge: routing took 15 ps (run 05) and 10 ps (run 07) from their
 # shift hold into the axil reset synchronizer, whose registers are clocked
