@@ -585,7 +585,10 @@ The findings are listed in the following table.
      - Serious
      - The lane lead is back to 20 ps, for an expected shift skew of about
        70 ps, and the rx data inputs keep their shift-mode hold buffers
-       (V13): 369 in a tree-stage trial (12g), over the job's 150.
+       (V13): 369 in a tree-stage trial (12g), over the job's 150. The hold
+       sessions may use the kit's ``HB4xp67``, one cell on each repaired
+       path, 140 on the lane inputs in a trial of the same trees (12h;
+       specification section 12.9).
      - Not yet run
    * - V13
      - Found by runs 13 and 14. Seven lane 1 rx inputs met the flow's 10 ps

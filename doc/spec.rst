@@ -1147,7 +1147,19 @@ estimates (run 11), the lane resets 15 ps before it and the rx data inputs
 10 ps before it, since the lane branches arrived 8 to 13 ps later (runs 11,
 13 and 14). Applied to every input in run 10, 30 ps put 276
 buffers on the lane inputs and 113 on the AXI inputs that no sign-off view
-needed, so the rx inputs keep the shift constraints' own budget.
+needed, so each input group has its own allowance.
+
+Both hold sessions may use the kit's hold buffer cells, ``HB1xp67`` to
+``HB4xp67``, which the platform's dont-use list keeps out of every other
+step, with the other xp67 cells, to ease congestion. The resizer takes the
+buffer with the most delay at the fast corner, ``HB4xp67`` (34 to 41 ps at
+FF with a light load, RVT, against 13 to 19 ps for ``BUFx2``), so a path
+short by up to about 35 ps takes one cell where it took two or three. In a
+tree-stage trial on run 12's placement (12h in ``runs/12_candidate.rst``)
+the hold buffers went from 1,750 (trial 12g, same trees) to 1,022, one cell
+on each repaired path: 140 on lane inputs (369), 468 at macro inputs (746),
+404 elsewhere (624), 3 on axil-core paths and 7 on scan paths. Global
+routing and the ECO stage keep the platform's list.
 
 Global routing repairs hold again with both corners loaded. In run 11 it
 put 130 buffers on paths between axil_clk and core_clk (130 of its 132),

@@ -85,7 +85,8 @@ Trial  Tree stage                                                               
 12d    as 12c; axil 8 ps after the core mean at SS, flavour-swap tuning                                                   19           89         620    1,483
 12e    commit 4923109 (run 13): LVT delay buffers with tuning, lanes 42 ps, axil 5 ps after the core mean                 20           7          682    1,464
 12f    as 12e, with SLVT repeaters every 30 um and a 25 ps lane lead                                                      251          n/a        n/a    1,624
-12g    the current commit: lanes 20 ps, rx data inputs with a 10 ps allowance in shift, axil mean at the core mean at SS  369          3          624    1,750
+12g    commit 7404c67: lanes 20 ps, rx data inputs with a 10 ps allowance in shift, axil mean at the core mean at SS      369          3          624    1,750
+12h    commit 5734777: 12g, with the kit's hold buffer cells (HB4xp67) allowed in the two hold sessions                    140          3          404    1,022
 =====  =================================================================================================================  ===========  =========  =====  =====
 
 What the trials showed:
@@ -114,7 +115,12 @@ What the trials showed:
   data inputs repaired with a 10 ps allowance, they kept two or three
   buffers each (369), and the axil mean at the core mean at SS left it
   8.4 ps ahead at SS and 13.2 ps ahead at FF on the stage's estimate, with
-  three axil-core buffers at FF (12g). Neither has run through routing.
+  three axil-core buffers at FF (12g).
+* The same trees with ``HB4xp67`` allowed in the hold sessions took one
+  cell on each repaired path, 1,022 in all against 1,750: 140 on the lane
+  inputs, 468 at macro inputs (746 in 12g), 404 elsewhere (624), and 58,719
+  instances (12h). The fast-corner session inserted 831 cells (1,161 in
+  12g), the shift session 191 (589).
 * With whole LVT delay buffers and flavour swaps every branch ended within
   4 ps of its target when sized (12e). The seven axil-core buffers left
   were all on the six ``clear_request_q`` to ``clear_seen_q`` paths, whose
