@@ -1031,12 +1031,16 @@ each lane's EB write clock pin, which leads its lane's registers by 30 ps
 for the macro's input hold, then became the earliest shift-mode sink, and
 shift skew at SS rose to 91.0 ps. Seven lane 1 inputs also met the flow's
 margin without a buffer on placement parasitics and missed hold by up to
-1.4 ps at FF once routed. The lane trees therefore lead by 20 ps, for an
-expected shift skew of about 70 ps at SS, and the rx data inputs are
-repaired with a 10 ps allowance (section 12.9). In a tree-stage trial of
-this setting (12g) the lanes were 26 to 31 ps ahead of the core mean at the
-stage check and the rx inputs kept 369 hold buffers, two or three each. It
-has not run through sign-off yet. The repeaters to the muxes are RVT, which keep about
+1.4 ps at FF once routed. The rx data inputs are therefore repaired with
+a 10 ps allowance (section 12.9), and the lanes lead by less. With a 20 ps
+lead (trial 12g, run 16) the lanes were 26 to 31 ps ahead of the core mean
+at the stage check and the rx inputs kept 369 hold buffers, two or three
+each, or 140, one ``HB4xp67`` each, once the hold sessions could use the
+kit's hold buffer cells (trial 12h; section 12.9). The test-mode arrivals
+then spread over 71.6 ps at the stage check, against the job's 70 ps, and
+routed skew has come out 1 to 4 ps below that figure (runs 12 to 14). The
+lanes now lead by 15 ps, which costs the rx inputs 3 ps of shift hold at
+FF, within the one cell's 34 to 41 ps. The repeaters to the muxes are RVT, which keep about
 0.55 of their SS delay at FF against 0.59 for LVT; SLVT repeaters every
 30 um in place of RVT every 60 um left two buffers on most rx inputs in a
 trial with a 25 ps lead.
