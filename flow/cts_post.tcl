@@ -279,15 +279,16 @@ foreach load [$axil_root getITerms] {
 # lane's EB write clock pin, 30 ps ahead of its lane's registers for the
 # macro's input hold, then became the earliest shift-mode sink and shift
 # skew at SS rose to 91 ps, over the 80 ps limit. The lanes therefore lead
-# by 15 ps, and the rx data inputs keep one hold buffer each, the kit's
-# HB4xp67 (shift_hold.tcl). With a 20 ps lead the lanes were 26 to 31 ps
-# ahead at the stage check, the spread of the test-mode arrivals was 71.6 ps
-# there (64.8 ps for 63.9 ps routed in run 12, 94.6 for 91.0 in runs 13 and
-# 14). The earliest sink in runs 13 and 14 was lane 3's EB write clock
-# pin, whose buffer beside the mux leads the lane's registers by 17 to
-# 23 ps at the stage check against the planned 30 ps, so a smaller macro
-# lead would not move it. The 5 ps cost the rx inputs 3 ps of their shift hold at FF, which
-# the HB4xp67 on each (34 to 41 ps at FF) covers. The repeaters to the muxes are RVT,
+# by 20 ps, and the rx data inputs keep one hold buffer each, the kit's
+# HB4xp67 (shift_hold.tcl). The lanes were then 26 to 31 ps ahead at the
+# stage check, where the test-mode arrivals spread over 71.6 ps, and run 16
+# read 66.4 ps of shift skew at SS once routed (64.8 ps at the check for
+# 63.9 ps routed in run 12, 94.6 for 91.0 in runs 13 and 14). The earliest
+# sink in runs 13 and 14 was lane 3's EB write clock pin, whose buffer
+# beside the mux leads the lane's registers by 17 to 23 ps at the stage
+# check against the planned 30 ps, so a smaller macro lead would not move
+# it. A 15 ps lead spread the arrivals over 67.1 ps at the check (run 17).
+# The repeaters to the muxes are RVT,
 # which keep about 0.55 of their SS delay at FF against 0.59 for LVT, so
 # that the branch leads by a little more at FF.
 #
@@ -306,7 +307,7 @@ foreach load [$axil_root getITerms] {
 # 8 ps earlier. Whole LVT delay buffers (about 26 ps at SS) are followed by
 # flavour swaps of 4 to 9 ps (clock_delay_tune).
 set gate_delay 30.0
-set lane_test_lead 15.0
+set lane_test_lead 20.0
 set axil_test_lead -5.0
 set test_loads {}
 foreach entry $::clock_test_gates {
