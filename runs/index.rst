@@ -189,6 +189,33 @@ from the stage named. Area is standard-cell area without tap and fill cells.
      - 0
      - 0 (sign-off)
      - 8,510 (sign-off)
+   * - 15
+     - c9a7701
+     - detailed routing, stopped (run 16 had the same trees with fewer buffers)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 16
+     - 5734777
+     - GDS from a clean checkout, full sign-off (SIGNOFF FAIL: stale pending rows; record open); --record PASS
+     - +7.2 (sign-off)
+     - 0 (sign-off)
+     - +3.8 func, +3.8 shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,508 (sign-off)
+   * - 17
+     - 9763707
+     - ECO stage, stopped (lane test lead 15 ps; 67.1 ps test-mode spread at the tree stage check)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2. Records
 ==========
@@ -209,3 +236,4 @@ Each run that decided something has a short record.
 * ``12_candidate.rst``: no skew latch behind a first stage; every sign-off check but the record passed; trials 12a to 12e on its placement (axil path in SLVT, test-mode leads, lane-input hold buffers against the lead)
 * ``13_candidate.rst``: axil path in SLVT, lane test-mode lead of 42 ps, hold buffers 1,469; SIGNOFF FAIL on shift hold (lane 1 inputs) and shift skew 91 ps
 * ``14_candidate.rst``: RVT launching flops on the axil-to-core paths, the job's before-and-after table against run 10, with ``14_worst_paths.txt`` and the layout picture
+* ``16_candidate.rst``: the kit's hold buffer cells in the hold sessions, 1,023 hold buffers (140 on lane inputs), shift skew 66.4 ps, every sign-off check but the record passed, func setup at SS +7.2 ps
