@@ -952,9 +952,11 @@ after the core mean at SS, and sign-off's mean arrivals then put the axil
 registers 16.7 ps after the core registers at SS, 11.1 ps at TT and 8.8 ps
 at FF (run 14; run 12, with LVT and RVT cells: 7.7, 19.2 and 26.9 ps
 before). The corners track within 8 ps, but the routed axil branch ends
-later than the stage estimates, so the current commit sets the axil mean
-at the core mean at SS, for an expected 9 ps after at SS and 1 ps after at
-FF; that setting has not run through sign-off yet.
+later than the stage estimates, so the axil mean is now set at the core
+mean at SS. Run 16 then put the axil registers 9.1 ps after the core
+registers at SS, 2.9 ps at TT and 0.1 ps at FF. A mean set 4 ps after the
+core's at SS (trial on run 12's placement) left the same three axil-core
+hold buffers as this setting, so the buffers do not follow from the mean.
 
 With the trees matched, the short register paths between the two domains
 still need about 40 ps of data delay at FF, since they share no clock path
@@ -966,7 +968,11 @@ two at FF in func mode and five in shift mode. The launching registers of
 such paths (a register into the other domain's D pin through one gate at
 most, buffers and inverters aside, with more than 150 ps of setup slack)
 are swapped to RVT, for about 7 ps more clock-to-output at FF; that
-selects the six ``clear_request_q`` registers.
+selects the six ``clear_request_q`` registers. Three of the six paths still
+take one ``HB4xp67`` each from the hold sessions (run 16: from
+``clear_request_q[1]``, ``[3]`` and ``[5]``), against the job's target of
+none; a slower launching register does not exist in the kit, and the RTL
+is frozen.
 
 A mean set 10 ps after the core's at SS took 215 more hold buffers at global
 routing in a trial, since the flow's timer, with both corners loaded, gives
@@ -1164,6 +1170,11 @@ the hold buffers went from 1,750 (trial 12g, same trees) to 1,022, one cell
 on each repaired path: 140 on lane inputs (369), 468 at macro inputs (746),
 404 elsewhere (624), 3 on axil-core paths and 7 on scan paths. Global
 routing and the ECO stage keep the platform's list.
+
+Global routing repairs setup to a 15 ps margin on its own parasitics
+(``flow/grt_pre.tcl``), against release 1.1's +10 ps of func setup at SS:
+with no margin it left +4.6 ps on its estimate in run 16, and sign-off read
++7.2 ps on the same endpoint once routed.
 
 Global routing repairs hold again with both corners loaded. In run 11 it
 put 130 buffers on paths between axil_clk and core_clk (130 of its 132),
