@@ -496,8 +496,8 @@ The findings are listed in the following table.
        and 14 (23 buffers, but see V12 and V13), 20 ps since, with the rx
        data inputs repaired with a 10 ps allowance (section 12.5 of the
        specification).
-     - Shift hold and ``count_cells.py`` of runs 11 to 14; the current
-       setting not yet run
+     - Shift hold and ``count_cells.py`` of runs 11 to 16 (run 16: 140
+       lane-input buffers, shift hold at FF +3.8 ps)
    * - V4
      - axil_clk matched at SS arrived 25 ps ahead of core_clk at FF (160.3
        against 185.2 ps), with no shared clock path, so every short path
@@ -505,12 +505,15 @@ The findings are listed in the following table.
      - Minor
      - Every cell from the divider to the axil registers is SLVT, whose
        delay scales from SS to FF like the core tree's, and the axil mean is
-       set 8 ps after the core mean at SS (section 12.3). Earlier tries were
+       set at the core mean at SS (section 12.3; 8 ps after it in runs 13
+       and 14, which put the axil registers 16.7 ps after the core's at SS
+       once routed). Earlier tries were
        dropped: clocking the divider from the core tree's root net raised
        that net's slew from 55 to 81 ps on placement parasitics, and an
        axil mean 10 ps after the core's at SS took 215 more hold buffers at
        global routing (see V10).
-     - ``check_clocks.py`` and ``count_cells.py`` of run 13
+     - Sign-off's mean arrivals of run 16: axil 9.1, 2.9 and 0.1 ps after
+       core at SS, TT and FF
    * - V5
      - ``clock_flatten_tree`` kept the leaf buffers below the capture gate
        where the tree builder's dummy-load inverters still hung on them,
@@ -574,7 +577,9 @@ The findings are listed in the following table.
        mode, five in shift mode).
      - Minor
      - The launching registers of such paths are RVT (six registers).
-     - Run 14: no axil-core buffer at FF in func mode, three in shift mode
+     - Run 14: no axil-core buffer at FF in func mode, three in shift
+       mode; run 16: three (one ``HB4xp67`` each on ``clear_request_q[1]``,
+       ``[3]`` and ``[5]``), over the job's target of none
    * - V12
      - Found by run 13, not by the review. With the lane trees 42 ps ahead
        of the core mean in test mode, each lane's EB write clock pin, which
@@ -589,7 +594,7 @@ The findings are listed in the following table.
        sessions may use the kit's ``HB4xp67``, one cell on each repaired
        path, 140 on the lane inputs in a trial of the same trees (12h;
        specification section 12.9).
-     - Not yet run
+     - Run 16: shift skew at SS 66.4 ps, 140 lane-input hold buffers
    * - V13
      - Found by runs 13 and 14. Seven lane 1 rx inputs met the flow's 10 ps
        shift hold margin on placement parasitics without a buffer and missed
@@ -599,4 +604,5 @@ The findings are listed in the following table.
      - Serious
      - The rx data inputs are repaired in shift mode as if they could
        change 10 ps before the scan_clk edge.
-     - Not yet run
+     - Run 16: shift hold at TT and FF met (+11.5 and +3.8 ps, neither on
+       an rx input)
