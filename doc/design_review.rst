@@ -606,3 +606,22 @@ The findings are listed in the following table.
        change 10 ps before the scan_clk edge.
      - Run 16: shift hold at TT and FF met (+11.5 and +3.8 ps, neither on
        an rx input)
+   * - V14
+     - Found by trial 12g. With the lanes 20 ps ahead and the 10 ps
+       allowance, the shift hold repair put two or three of the resizer's
+       buffers (13 to 19 ps each at FF) on each rx data input: 369 on the
+       lane inputs, 1,750 in all.
+     - Minor
+     - The two hold sessions may use the kit's hold buffer cells; the
+       resizer takes ``HB4xp67`` (34 to 41 ps at FF), one cell on each
+       repaired path (specification section 12.9).
+     - Run 16: 1,023 hold buffers, 140 on lane inputs, routing and DRC
+       clean
+   * - V15
+     - Found by run 16. Func setup at SS was +7.2 ps, against release 1.1's
+       +10 ps: global routing repaired setup to no margin and left +4.6 ps
+       on its own estimate on the worst endpoint.
+     - Minor
+     - Global routing repairs setup to a 15 ps margin
+       (``flow/grt_pre.tcl``).
+     - Release run (run 18)
