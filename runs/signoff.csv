@@ -9,8 +9,8 @@ dpin,exceptions,10
 dpin,hold_slack_ns,0.003771
 dpin,max_delays_ns,0.8
 dpin,period_ns,1
-dpin,power_mw,95.7843
-dpin,setup_slack_ns,0.007195
+dpin,power_mw,95.7848
+dpin,setup_slack_ns,0.037171
 dpin,synth_cells,56691
 dpin,timed_endpoints,40729
 dpin,wire_length_um,301094
