@@ -615,8 +615,8 @@ The findings are listed in the following table.
      - The two hold sessions may use the kit's hold buffer cells; the
        resizer takes ``HB4xp67`` (34 to 41 ps at FF), one cell on each
        repaired path (specification section 12.9).
-     - Run 16: 1,023 hold buffers, 140 on lane inputs, routing and DRC
-       clean
+     - Runs 16 and 19: 1,023 hold buffers, 140 on lane inputs, routing,
+       DRC and LVS clean
    * - V15
      - Found by run 16. Func setup at SS was +7.2 ps, against release 1.1's
        +10 ps: global routing repaired setup to no margin and left +4.6 ps
@@ -624,4 +624,4 @@ The findings are listed in the following table.
      - Minor
      - Global routing repairs setup to a 15 ps margin
        (``flow/grt_pre.tcl``).
-     - Release run (run 18)
+     - Runs 18 and 19: func setup at SS +37.2 ps

@@ -38,20 +38,20 @@ synchronizers take every crossing.
 -----------------------------
 
 The mean clock arrival at the registers, from each clock pin, is given in
-the following table for the router's balancing (sign-off figures of run 10,
-the release 1.0.1 run, commit 2b2411c). The port budgets of
+the following table for the router's balancing (sign-off figures of run 19,
+the release 1.1 run, commit 97d6dcc). The port budgets of
 ``doc/interface.rst`` count from these mean arrivals.
 
 =============  ==========  ==========  ==========
 Clock          SS (ps)     TT (ps)     FF (ps)
 =============  ==========  ==========  ==========
-core_clk       296.3       226.0       185.2
-axil_clk       295.6       210.2       160.3
-rx_clk0        156.6       111.7       86.1
-rx_clk1        159.2       113.3       87.1
-rx_clk2        159.2       113.2       87.1
-rx_clk3        156.6       110.7       84.8
-scan_clk       296.9       226.0       185.0
+core_clk       294.5       223.1       182.2
+axil_clk       303.6       226.0       182.3
+rx_clk0        82.3        62.6        52.2
+rx_clk1        82.6        62.9        52.4
+rx_clk2        80.6        61.5        51.4
+rx_clk3        82.3        63.2        53.3
+scan_clk       293.7       222.4       181.6
 =============  ==========  ==========  ==========
 
 axil_clk counts from the core_clk pin, since its divider is clocked there.
@@ -171,15 +171,15 @@ same period, waveform and uncertainty, whose latency is the early and late
 arrival at that register, and the port delays refer to the twin. Exceptions
 that name a clock also name its twin. One file therefore serves one corner
 only, and a run of the top at SS reads ``dpin_func_ss.sdc`` and
-``dpin_shift_ss.sdc``. The latencies of the release 1.0.1 database are
-given in the following table (hand-off views of run 10, commit 2b2411c).
+``dpin_shift_ss.sdc``. The latencies of the release 1.1 database are given
+in the following table (hand-off views of run 19, commit 97d6dcc).
 
 =============  ======================  ======================
 Clock          SS early / late (ps)    FF early / late (ps)
 =============  ======================  ======================
-core_clk_io    273.573 / 318.952       171.755 / 198.724
-axil_clk_io    273.257 / 317.913       148.684 / 171.970
-scan_clk_io    274.089 / 319.713       171.709 / 198.226
+core_clk_io    271.857 / 317.114       168.435 / 196.012
+axil_clk_io    282.160 / 325.020       169.935 / 194.661
+scan_clk_io    270.451 / 316.860       168.198 / 195.027
 =============  ======================  ======================
 
 A timer that reads these files must use on-chip variation, which each file
@@ -198,21 +198,21 @@ against sign-off's 322.9 ps), which is on the safe side.
 one session per mode and corner, and fails where a worst setup or hold
 slack differs from sign-off's figure of the same database by more than
 2 ps, or where a hand-off SDC sources a file or holds Tcl. The release
-1.0.1 database gave the following figures (run 10, commit 2b2411c). Moving
+1.1 database gave the following figures (run 19, commit 97d6dcc). Moving
 one budget of ``dpin_func_ff.sdc`` by 10 ps on the release 1.0 database
 made the check fail on func FF setup (235.649 against 245.650 ps).
 
 ======  ======  =====  =============  =============
 Mode    Corner  Check  Hand-off (ps)  Sign-off (ps)
 ======  ======  =====  =============  =============
-func    SS      setup  12.529         12.529
-func    SS      hold   16.190         16.190
-func    FF      setup  250.431        250.431
-func    FF      hold   1.084          1.084
-shift   SS      setup  4659.352       4659.352
-shift   SS      hold   7.803          7.803
-shift   FF      setup  4779.212       4779.212
-shift   FF      hold   1.084          1.084
+func    SS      setup  37.170         37.171
+func    SS      hold   23.236         23.236
+func    FF      setup  255.486        255.487
+func    FF      hold   3.771          3.771
+shift   SS      setup  4647.204       4647.204
+shift   SS      hold   21.830         21.831
+shift   FF      setup  4777.753       4777.753
+shift   FF      hold   3.771          3.771
 ======  ======  =====  =============  =============
 
 5.2 Libraries
@@ -321,7 +321,7 @@ the block, with the block's 2% counted against it. The two instances draw
 their power independently.
 
 In the bench's workload run (four lanes at UHBR20, 7.92 us), one instance
-draws 96.8 mW at the typical corner, of which 79.8 mW is in the macros at
-their typical-view figures and 7.2 mW in the clock network (sign-off power
-of run 10, commit 2b2411c). The static drop with that power is 1.91% on VDD
+draws 95.8 mW at the typical corner, of which 79.8 mW is in the macros at
+their typical-view figures and 6.2 mW in the clock network (sign-off power
+of run 19, commit 97d6dcc). The static drop with that power is 1.91% on VDD
 and 1.69% on VSS.

@@ -1075,7 +1075,7 @@ ahead of the core mean. Each of these would use up a large part of the
 12.7 Trees as built
 -------------------
 
-The routed trees of run 10 (the release 1.0.1 run, commit 2b2411c) are
+The routed trees of run 19 (the release 1.1 run, commit 97d6dcc) are
 given in the following table, from ``scripts/check_clocks.py`` at the slow
 corner. Skew is the spread of the late arrival over a domain's register and
 macro clock pins, and insertion runs from the clock's pin to its latest sink.
@@ -1083,18 +1083,25 @@ macro clock pins, and insertion runs from the clock's pin to its latest sink.
 =========  =========  ==============  ===========
 Clock      Skew (ps)  Insertion (ps)  Target
 =========  =========  ==============  ===========
-core_clk   55.6       339.6           80 / 350
-axil_clk   4.2        320.3           80 / 420
-rx_clk0-3  25.6-54.7  170.3-178.2     80 / 350
-scan_clk   76.2       354.3           80 / none
+core_clk   61.8       331.5           80 / 350
+axil_clk   5.6        327.7           80 / 420
+rx_clk0-3  23.5-29.1  96.2-97.6       80 / 350
+scan_clk   66.4       331.5           80 / none
 =========  =========  ==============  ===========
 
-The worst clock-pin slew at the typical corner is 32.7 ps (sign-off, run 10),
-and the worst slew at any clock-tree pin is 48.3 ps at the slow corner
-(section 12.8). The final database holds 5,747 hold buffers
-(``scripts/count_cells.py``), against 10,286 in run 03: 1,018 in front of
-SRAM inputs, 3,070 on scan paths, 804 on lane inputs and 855 elsewhere. The
-shift hold stage inserted 627 of them.
+Release 1.1 asks for shift skew at SS within 70 ps and core insertion at SS
+within 340 ps. The earliest shift-mode sink is lane 3's EB write clock pin
+(265.1 ps) and the latest a core register (331.5 ps). In run 10 (release
+1.0.1) the figures were 55.6 / 339.6, 4.2 / 320.3, 25.6-54.7 / 170.3-178.2
+and 76.2 / 354.3 ps.
+
+The worst clock-pin slew at the typical corner is 34.1 ps (sign-off, run
+19), and the worst slew at any clock-tree pin is 47.5 ps at the slow corner
+(section 12.8). The final database holds 1,023 hold buffers
+(``scripts/count_cells.py``), all ``HB4xp67``, against 5,747 in run 10: 468
+in front of SRAM inputs (1,018), 7 on scan paths (3,070), 140 on lane
+inputs (804), 3 on paths between axil_clk and core_clk (242) and 405
+elsewhere (613). The shift hold stage inserted 191 of them.
 
 12.8 Clock slew
 ---------------

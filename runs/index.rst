@@ -216,6 +216,24 @@ from the stage named. Area is standard-cell area without tap and fill cells.
      - n/a
      - n/a
      - n/a
+   * - 18
+     - e4ce2b4
+     - GDS from a clean checkout, full sign-off (SIGNOFF FAIL: record, on setup slack +37.2 against +7.2 recorded); --record, --release and handoff PASS
+     - +37.2 (sign-off)
+     - 0 (sign-off)
+     - +3.8 func, +3.8 shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,508 (sign-off)
+   * - 19
+     - 97d6dcc
+     - GDS from a clean checkout, full sign-off (SIGNOFF PASS); --record, --release and make handoff PASS
+     - +37.2 (sign-off)
+     - 0 (sign-off)
+     - +3.8 func, +3.8 shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,508 (sign-off)
 
 2. Records
 ==========
@@ -237,3 +255,4 @@ Each run that decided something has a short record.
 * ``13_candidate.rst``: axil path in SLVT, lane test-mode lead of 42 ps, hold buffers 1,469; SIGNOFF FAIL on shift hold (lane 1 inputs) and shift skew 91 ps
 * ``14_candidate.rst``: RVT launching flops on the axil-to-core paths, the job's before-and-after table against run 10, with ``14_worst_paths.txt`` and the layout picture
 * ``16_candidate.rst``: the kit's hold buffer cells in the hold sessions, 1,023 hold buffers (140 on lane inputs), shift skew 66.4 ps, every sign-off check but the record passed, func setup at SS +7.2 ps
+* ``19_release.rst``: release 1.1, with runs 16 and 18 that led to it, before-and-after tables by class, group and domain against run 10, SIGNOFF PASS, with ``19_worst_paths.txt`` and ``19_handoff.txt``

@@ -20,141 +20,126 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Status
 
-**Release 1.0.1** applies to commit 2b2411c. It is signed off: `make
+**Release 1.1** applies to commit 97d6dcc. It is signed off: `make
 signoff` on a clean checkout of that commit with an empty build folder (run
-10, 21:00 to 23:03 UTC on 2026-12-24, recorded in `runs/10_release.rst`)
-ended with
+19, 16:08 to 17:59 UTC on 2026-12-25, recorded in `runs/19_release.rst`) ended
+with
 
     SIGNOFF PASS dpin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 and every own check passed (clocks, Gray buses, cells, clock-path slew,
 four-state simulation, scan shift simulation), with `signoff/pending`
-empty at that commit. The table below comes from that run. Paths that touch
-the SRAM macros rest on their typical-only views and are estimates. Later
-commits carry the release 1.1 work described after it.
+empty. `signoff run --record` and `signoff run --release` on the same
+database passed, and `make handoff` built every view, read each back and
+timed the hand-off SDC equal to sign-off. The tables below come from that
+run. Paths that touch the SRAM macros rest on their typical-only views and
+are estimates.
 
-Release 1.0.1 keeps the RTL and floorplan of release 1.0 and changes the
-following.
+Release 1.1 keeps the RTL (frozen at a3cd817), the outline, the floorplan,
+the port budgets and the locked limits of release 1.0.1, and changes the
+flow (specification sections 12 and 13, review rows V1 to V15):
 
-- Both modes' constraints limit clock-path slew to 60 ps, and the tree stage
-  builds the trees to it at SS (a root buffer at the core_clk pin, slew
-  repair without added stages, stronger macro clock buffers). The own check
-  `scripts/check_clock_slew.py` measures every clock-tree pin at SS, TT and
-  FF in both modes.
-- The ECO stage reads the extracted SPEF back and each mode's own sign-off
-  constraints, and reports sign-off's slack exactly (it reported -24.6 ps of
-  hold against sign-off's +20.3 ps on release 1.0).
-- The hand-off constraints are plain SDC for each mode and corner, and
-  `make handoff` times them against sign-off. The Liberty models cover both
-  modes at SS and FF, with the AXI4-Lite ports timed against core_clk, and
-  a check requires an arc on every signal port.
-- The bench stops core_clk during traffic in the ppm_fast run, which kills
-  one more mutant; the specification (section 14.1) answers the four
-  survivors that no port can show.
+- The scan chains are stitched after the trees, leaf by leaf in tree and
+  placement order, with DLLx1 lockup latches only where a chain passes
+  between trees or between leaves whose derated shift skew could break hold
+  (760 latches, 21,048 um of flop-to-flop links).
+- Each lane tree is two SLVT levels below its test clock mux, and the tree
+  builder's dummy loads and pad buffers are gone.
+- In test mode a copy of the test clock gate stands beside each mux, fed
+  from a trunk buffer at the core_clk pin; the lane trees lead the core mean
+  by 20 ps and the axil tree sits 5 ps after it.
+- Every cell from the axil divider to the axil registers is SLVT, so that
+  axil_clk tracks core_clk across the corners, with its mean set at the core
+  mean at SS.
+- Registers that launch into macro inputs and the six direct axil-to-core
+  paths are RVT.
+- Hold is repaired after the trees, one corner a session and then in shift
+  mode, with the kit's hold buffer cell `HB4xp67`, one cell per repaired
+  path. Global routing leaves the axil-core paths out of its hold repair
+  and repairs setup to a 15 ps margin.
 
-**Release 1.0** (commit 51e767b, run 09, `runs/09_release.rst`) stays
-reproducible from its commit.
+Against run 10 (release 1.0.1): hold buffers 5,747 to 1,023, instances
+63,620 to 58,724, cell area 8,761.4 to 8,508.2 um2, power 96.8 to 95.8 mW
+(without macros 17.0 to 15.96 mW), shift skew at SS 76.2 to 66.4 ps, core
+insertion at SS 339.6 to 331.5 ps. `runs/19_release.rst` has the tables by
+class, group and domain.
 
-**Release 1.1 is not signed off yet.** Its flow cuts hold buffers at their
-causes with the RTL, outline, floorplan, constraints and limits above: the
-scan chains are stitched again along the clock trees, the lane trees are two
-SLVT levels below their test muxes, registers in front of macro inputs are
-RVT, the tree builder's dummy loads are gone, functional hold is repaired
-one corner a session, and global routing leaves the paths between axil_clk
-and core_clk out of its hold repair. Four clean runs of it have been made,
-each recorded in `runs/`:
+**Release 1.0.1** (commit 2b2411c, run 10, `runs/10_release.rst`) and
+**release 1.0** (commit 51e767b, run 09, `runs/09_release.rst`) stay
+reproducible from their commits.
 
-- Run 11 (af2bcb2): 1,991 hold buffers against 5,747, 59,699 instances
-  against 63,620, 95.9 mW against 96.8; failed crossings, shift hold and
-  shift skew (82.7 ps).
-- Run 12 (eda1ac3, `runs/12_candidate.rst`): every sign-off check passed
-  but `record`, which failed on the cell area and endpoint count that the
-  job moved (8,544.6 um2 against the recorded 8,761.4), and every own check
-  passed, with shift skew at 63.9 ps. It keeps 461 hold buffers on the lane
-  inputs and 244 on the axil-core paths, against the job's 150 and none.
-- Run 13 (4923109, `runs/13_candidate.rst`): the axil path in SLVT keeps
-  axil_clk within 8 ps of core_clk across the corners (19 ps in run 12), and
-  test-mode leads of 42 ps on the lane trees bring the lane-input hold
-  buffers to 23 and the axil-core ones to 7 (1,469 in all, 59,158
-  instances). It failed sign-off on shift hold at FF (-1.2 ps on seven
-  lane 1 inputs) and `check_clocks` on shift skew (91.0 ps), since the lane
-  EB write clock pins became the earliest shift-mode sinks.
-- Run 14 (e007f86, `runs/14_candidate.rst`): run 13 with the launching
-  registers of the six short axil-to-core paths in RVT, which left no
-  axil-core hold buffer at FF in func mode (three in shift mode; 1,456 hold
-  buffers in all, 59,155 instances, 95.81 mW, func setup at SS +17.8 ps).
-  It failed sign-off and `check_clocks` as run 13 did (shift hold at FF
-  -1.4 ps, shift skew 91.0 ps). Its record has the job's before-and-after
-  table against run 10, and the layout picture above is its GDS.
-
-The current commit's tree stage has not run through sign-off since
-(see Open items).
-
-| Target | Limit | Measured (run 10) | Source | Met |
+| Target | Limit | Measured (run 19) | Source | Met |
 | --- | --- | --- | --- | --- |
-| Setup, func, SS / TT / FF | >= 0 ps | +12.5 / +170.5 / +250.4 ps | signoff slack | yes |
-| Hold, func, SS / TT / FF | >= 0 ps | +16.2 / +9.0 / +1.1 ps | signoff slack | yes |
-| Setup, shift | >= 0 ps | +4,659 ps at SS | signoff slack | yes |
-| Hold, shift, SS / TT / FF | >= 0 ps | +7.8 / +9.0 / +1.1 ps | signoff slack | yes |
-| Clock skew per domain, func, SS | <= 80 ps | core 55.6, axil 4.2, rx 25.6 to 54.7 ps | scripts/check_clocks.py | yes |
-| Clock skew, shift, SS / FF | <= 80 ps | 76.2 / 43.7 ps | scripts/check_clocks.py | yes |
-| Insertion, core_clk / rx_clkN, SS | <= 350 ps | 339.6 / 170.3 to 178.2 ps | scripts/check_clocks.py | yes |
-| Insertion, axil_clk, SS | <= 420 ps | 320.3 ps | scripts/check_clocks.py | yes |
-| Clock-pin slew, TT | <= 60 ps | 32.7 ps | signoff clocks | yes |
-| Clock-path slew, every tree pin, SS / TT / FF | <= 60 ps | 48.3 / 46.5 / 46.6 ps | scripts/check_clock_slew.py | yes |
-| Slew, every net | <= 320 ps | 277.6 ps worst (FF) | signoff electrical | yes |
-| Gray bus bit-to-bit skew | <= 200 ps | 24.3 ps worst | scripts/check_gray.py | yes |
-| Gray bus delay | <= 800 ps | 189.2 ps worst | scripts/check_gray.py | yes |
+| Setup, func, SS / TT / FF | >= 0 ps (release 1.1: >= +10 at SS) | +37.2 / +184.7 / +255.5 ps | signoff slack | yes |
+| Hold, func, SS / TT / FF | >= 0 ps | +23.2 / +13.0 / +3.8 ps | signoff slack | yes |
+| Setup, shift | >= 0 ps | +4,647 ps at SS | signoff slack | yes |
+| Hold, shift, SS / TT / FF | >= 0 ps | +21.8 / +11.5 / +3.8 ps | signoff slack | yes |
+| Clock skew per domain, func, SS | <= 80 ps | core 61.8, axil 5.6, rx 23.5 to 29.1 ps | scripts/check_clocks.py | yes |
+| Clock skew, shift, SS / FF | <= 80 ps (release 1.1: <= 70 at SS) | 66.4 / 41.0 ps | scripts/check_clocks.py | yes |
+| Insertion, core_clk / rx_clkN, SS | <= 350 ps (release 1.1: core <= 340) | 331.5 / 96.2 to 97.6 ps | scripts/check_clocks.py | yes |
+| Insertion, axil_clk, SS | <= 420 ps | 327.7 ps | scripts/check_clocks.py | yes |
+| Clock-pin slew, TT | <= 60 ps | 34.1 ps | signoff clocks | yes |
+| Clock-path slew, every tree pin, SS / TT / FF | <= 60 ps | 47.5 / 40.3 / 41.0 ps | scripts/check_clock_slew.py | yes |
+| Slew, every net | <= 320 ps | 291.6 ps worst (SS) | signoff electrical | yes |
+| Gray bus bit-to-bit skew | <= 200 ps | 89.5 ps worst | scripts/check_gray.py | yes |
+| Gray bus delay | <= 800 ps | 296.3 ps worst | scripts/check_gray.py | yes |
 | SLVT share of cells | <= 35% | 2.6% | scripts/check_cells.py | yes |
 | Latency, west pin to last byte | <= 380 cycles | 369 cycles | bench latency run | yes |
 | Decoded throughput | >= 79.9 Gbit/s | 80.0 Gbit/s | bench workload run | yes |
-| Static IR drop per rail | <= 2% | 1.91% (estimate: typical-only SRAM views) | signoff ir | yes |
+| Static IR drop per rail | <= 2% | 1.91% VDD, 1.69% VSS (estimate: typical-only SRAM views) | signoff ir | yes |
 | DRC, LVS, routing | clean | clean, 0 router violations | signoff drc, lvs, routing | yes |
 | Die area | <= 27,516 um2 | 27,516 um2 | signoff goals | yes |
-| Instances | about 50,000 | 63,620 (56,691 at synthesis), 5,747 of them hold buffers | scripts/count_cells.py | report |
-| Power, workload run | report | 96.8 mW (79.8 mW macros, 7.2 mW clock) | signoff power | report |
+| Hold buffers (release 1.1) | <= 2,000 | 1,023 | scripts/check_cells.py | yes |
+| Instances | about 50,000 (release 1.1: <= 60,000) | 58,724 (56,691 at synthesis) | scripts/check_cells.py | yes |
+| Power, workload run | report (release 1.1: <= 96.8 mW) | 95.8 mW (79.8 mW macros, 6.2 mW clock) | signoff power | yes |
+
+Release 1.1's own targets, against run 10:
+
+| Target | Run 10 | Run 19 | Met |
+| --- | --- | --- | --- |
+| Hold buffers at most 2,000 | 5,747 | 1,023 | yes |
+| Scan-path hold buffers at most 300 | 3,070 | 7 | yes |
+| Lane-input hold buffers at most 150 | 804 | 140 | yes |
+| axil-core paths: no hold buffer | 242 | 3 | no |
+| axil within 15 ps of core at SS and FF | -1 / -25 | +9.1 / +0.1 | yes |
+| Instances at most 60,000 | 63,620 | 58,724 | yes |
+| Cell area below 8,761 um2 | 8,761.4 | 8,508.2 | yes |
+| Power at most 96.8 mW, non-macro lower | 96.8 / 17.0 | 95.8 / 15.96 | yes |
+| Func setup at SS at least +10 ps | +12.5 | +37.2 | yes |
+| Hold at least 0, every corner, both modes | yes | yes | yes |
+| Shift skew at SS at most 70 ps | 76.2 | 66.4 | yes |
+| Core insertion at SS at most 340 ps | 339.6 | 331.5 | yes |
+| Clock-path slew within 60 ps, SS / TT / FF | 48.3 / 46.5 / 46.6 | 47.5 / 40.3 / 41.0 | yes |
+| Every lane's skew within 30 ps at SS | 25.6 to 54.7 | 23.5 to 29.1 | yes |
 
 ## Open items
 
-`signoff/pending` lists the sign-off items that run 14, the latest clean
-run, failed or moved: shift hold at TT and FF, and the record. The job's
-targets that the project's own checks measure (shift skew within 70 ps,
-lane-input and axil-core hold buffers, axil_clk within 15 ps of core_clk)
-cannot stand there, since each row must name a sign-off check; they are
-listed here. What remains open or weak:
+`signoff/pending` is empty. What remains open or weak:
 
-- Release 1.1: no clean run has passed sign-off with the job's targets.
-  Run 12 passed every sign-off check but the record, with 461 lane-input
-  and 244 axil-core hold buffers; runs 13 and 14 met the lane-input and
-  axil-core buffer targets but failed shift hold at FF by 1.2 and 1.4 ps
-  on seven lane 1 inputs and shift skew at SS (91.0 ps against 70, and
-  against the 80 ps limit), since the 42 ps test-mode lead of the lane
-  trees made the lane EB write clock pins the earliest shift-mode sinks.
-  The current commit leads the lane trees by 20 ps, repairs the rx data
-  inputs with a 10 ps allowance in shift mode and sets the axil mean at
-  the core mean at SS (run 14 put it 16.7 ps after at SS and 8.8 ps after
-  at FF, against the job's 15 ps); none of this has run through sign-off.
-  In a tree-stage trial of this setting on run 12's placement (12g in
-  `runs/12_candidate.rst`) the rx inputs kept 369 hold buffers (two or
-  three each), 1,750 in all, with the lanes 26 to 31 ps ahead of the core
-  mean, which puts the expected shift skew at about 70 ps. Meeting both the
-  150-buffer target and the 70 ps shift skew needs the lane EB write clock
-  pins taken out of the lanes' test-mode lead, which no run has tried.
-- The instance count is 1.18 times the requirements' estimate of about
-  50,000 in run 14 (59,155; 56,691 cells at synthesis, before any tree or
-  hold buffer).
-- Review items C4 and V4 (`doc/design_review.rst`): with the axil path in
-  SLVT the two domains track within 8 ps across the corners (run 14), and
-  no axil-core hold buffer is left at FF in func mode, but the 8 ps set at
-  SS put the axil registers 16.7 ps after the core registers there, and
-  three shift-mode buffers remain on the `clear_request_q` paths.
-- In release 1.0.1 shift-mode skew at SS is 76.2 ps, 3.8 ps inside its 80 ps
-  target. The release 1.1 tree stage allows a leaf 25 ps from its tree's
-  mean (20 ps before), since six gated leaves of one lane's alignment slots
-  end 21 to 24 ps late after repair.
+- Three paths from `u_regs.clear_request_q[1]`, `[3]` and `[5]` (axil_clk)
+  into core_clk keep one `HB4xp67` each, against release 1.1's target of
+  no hold buffer on the axil-core paths. These direct register paths share
+  no clock path below the core_clk pin, so the derates, the uncertainty and
+  the flow's margin ask for about 40 ps of data delay at FF against about
+  30 ps of clock-to-output. Three attempts left them: the axil path in SLVT
+  with its mean 8 ps after the core's (runs 13 and 14: none at FF in func
+  mode, three in shift mode), RVT launching registers (run 14), and the
+  axil mean at and 4 ps after the core mean (run 16 and a tree-stage trial:
+  three each). The kit has no slower launching register, and the RTL is
+  frozen.
+- The instance count is 1.17 times the requirements' estimate of about
+  50,000 (58,724; 56,691 cells at synthesis, before any tree or hold
+  buffer).
+- The hold sessions use `HB4xp67`, an xp67 cell that the platform's
+  dont-use list keeps out of every other step to ease congestion. Run 19
+  routed with no violation and passed DRC and LVS with 1,023 of them.
+- The release 1.1 tree stage allows a leaf 25 ps from its tree's mean
+  (20 ps before), since six gated leaves of one lane's alignment slots end
+  21 to 24 ps late after repair. Hold at FF is +3.8 ps in both modes (a
+  store macro's write data input), the thinnest margin of the release.
 - The root net of the core tree (`clkbuf_root_net`) stays above the tree
   stage's 50 ps repair figure on placement parasitics (55.3 ps); routed, the
-  worst clock-tree pin reads 48.3 ps at SS.
+  worst clock-tree pin reads 47.5 ps at SS.
 - Four surviving mutants (8, 25, 91 and 98) are answered by argument, not by
   a test (specification section 14.1); the argument for 25 and 98 assumes
   lane skew within the deskew range.
@@ -162,12 +147,13 @@ listed here. What remains open or weak:
   views. The hand-off models and timing read run-time copies of the kit's
   sequential libraries without the ICG arc condition, as sign-off does.
 
-The hand-off views were built from run 10's database by `make handoff` and
-read back (`runs/10_handoff.txt`): GDS 77.6 MB, LEF 64.8 kB, netlist
-8.1 MB, scan chain description 1.3 MB, plain SDC of 20.3 to 25.3 kB for
-each mode and corner, SPEF 87.5 MB at each corner, Liberty of 315.3 to
-323.4 kB for each mode and corner, Gray bus report 24.4 kB. The hand-off
-SDC gave sign-off's worst slack exactly in both modes at SS and FF, and
+The hand-off views were built by `make handoff` from the release 1.1
+database and read back (`runs/19_handoff.txt`): GDS 76.1 MB, LEF 64.8 kB,
+netlist 7.8 MB with 58,724 cells, scan chain description 1.4 MB (8 chains,
+760 lockup latches, traced in the netlist), plain SDC of 20.3 to 25.3 kB for
+each mode and corner, SPEF 85.9 MB at each corner, Liberty of 315.5 to
+323.5 kB for each mode and corner, Gray bus report 24.4 kB. The hand-off SDC
+gave sign-off's worst slack within 0.001 ps in both modes at SS and FF, and
 every signal port has an arc in each model or is named with its reason.
 
 ## RTL freeze
@@ -198,7 +184,7 @@ KLayout, and Python 3 with pytest and docutils (Debian's `python3-pytest` and
 | `make signoff` | `make final`, then `signoff run` and the project's own checks |
 | `make handoff` | GDS, netlist with chain description, plain SDC and Liberty by mode at SS and FF, SPEF, LEF and the Gray bus report in `build/handoff/`, each read back, the SDC timed against sign-off and every signal port checked for an arc |
 
-The sign-off figures of run 10 are recorded in `runs/signoff.csv` (written by `signoff run --record` on run 10's database). CI (`.ci/run`) passed on a clean clone of commit 2b2411c with an empty HOME in 17.2 minutes, alongside run 10. `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
+The sign-off figures of run 18 are recorded in `runs/signoff.csv` (written by `signoff run --record` on run 18's database), and run 19 gave the same figures. CI (`.ci/run`) passed on a clean clone of commit 97d6dcc with an empty HOME in about 13 minutes, alongside run 19. `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
 is 4 (doc/spec.rst, section 10.4). Trial variants of the flow (c, e, p and x
 in `runs/04_clock_structure.rst`) ran by hand on copies of a placed or
 routed database and are not part of the Makefile.
