@@ -259,9 +259,9 @@ axil_rst_n    No effect.
 A pair that starts while two earlier pairs have not finished their correction
 pass, or while one has not and the FIFO has room for fewer than 256 beats, is
 dropped whole and counted in PAIRS_DROPPED. When a lane loses lock, the pairs
-that have not yet arrived on every lane are dropped whole and not counted in
-PAIRS_DROPPED, since LOCK_LOSSES counts the event. Apart from the cases in the
-table above, the stream therefore never carries part of a pair.
+that have started but not yet arrived on every lane are dropped whole and
+also counted in PAIRS_DROPPED, one each. Apart from the cases in the table
+above, the stream therefore never carries part of a pair.
 
 4. Clocks and clk_div_align
 ===========================
@@ -340,7 +340,7 @@ is given below.
 ======  ==============  ======  ===========  ====================================================
 Offset  Name            Access  Reset        Description
 ======  ==============  ======  ===========  ====================================================
-0x000   ID              RO      0x4450_4E01  Block identifier
+0x000   ID              RO      0x4450_4E02  Block identifier, revision 2
 0x004   CONTROL         W1S     0            Slot-table commit request and pending flag
 0x008   STATUS          RO      0            Lane lock, alignment and commit pending
 0x010   SLOT_NEXT_LO    RW      0            Shadow slot table, slots 31 to 0
@@ -349,7 +349,7 @@ Offset  Name            Access  Reset        Description
 0x01C   SLOT_ACTIVE_HI  RO      0            Active slot table, slots 63 to 32
 0x020   CORRECTED       RO      0            Corrected symbols
 0x024   UNCORRECTABLE   RO      0            Uncorrectable codewords
-0x028   PAIRS_DROPPED   RO      0            Pairs dropped for lack of store or stream room
+0x028   PAIRS_DROPPED   RO      0            Pairs rejected for lack of room or lost to alignment
 0x02C   EB_OVERFLOWS    RO      0            Elastic-buffer overflows, all lanes
 0x030   LOCK_LOSSES     RO      0            Lock losses, all lanes
 0x034   PAIRS_DECODED   RO      0            Pairs that completed a correction pass
@@ -391,10 +391,25 @@ Every counter is 32 bits wide and saturates at 0xFFFF_FFFF. At the end of each
 correction pass CORRECTED adds the register length L of every correctable
 codeword (up to 16 a pair), UNCORRECTABLE adds one for each uncorrectable
 codeword and PAIRS_DECODED adds one. PAIRS_DROPPED adds one for each pair
-rejected for lack of store or stream room. A pair abandoned because the lanes
-lost alignment is not counted there. EB_OVERFLOWS and LOCK_LOSSES add one for
-each lane on which the event happens. A lane reset is not counted as a lock
-loss.
+rejected for lack of store or stream room, and one for each pair abandoned
+because the lanes lost alignment, which can be two in one cycle. EB_OVERFLOWS
+and LOCK_LOSSES add one for each lane on which the event happens. A lane
+reset is not counted as a lock loss.
+
+Every pair that is offered to the decoder, which is every pair that starts
+while the lanes run aligned (STATUS bit 4), shows in exactly one of
+PAIRS_DECODED and PAIRS_DROPPED once it has left the store. At any time at
+most two offered pairs are still in flight and show in neither. The sum
+does not hold across the following events.
+
+* A lane reset asserted while the lanes run aligned discards the pairs in
+  flight and the pass in progress, and counts none of them.
+* The core reset clears the pairs in flight and the counters.
+* COUNTER_CLEAR and saturation act on each counter alone.
+
+Releases up to 1.1 read 0x4450_4E01 in ID and left abandoned pairs out of
+PAIRS_DROPPED. Revision 2 was made as an ECO on the routed
+release 1.1 layout, with no register added.
 
 6.3 Access rules
 ----------------
@@ -443,8 +458,20 @@ or resource is given below.
    * - A counter at 0xFFFF_FFFF
      - It stays at 0xFFFF_FFFF until cleared, and further events are lost.
    * - COUNTER_CLEAR against an event of that counter
-     - The clear acts for one axil_clk cycle (two core cycles) after the
-       write is accepted. An event in either of those core cycles is lost.
+     - The clear acts in one core cycle, the first of the axil_clk cycle
+       that begins at the edge accepting the write. The counter reads 0
+       after that core cycle, and an event that reaches the counter in it
+       is lost. An event that reaches the counter in the second core cycle
+       of that axil_clk cycle is counted after the clear.
+   * - COUNTER_CLEAR against a drop in PAIRS_DROPPED
+     - A rejection reaches the counter two core cycles after the pair is
+       rejected, and an abandonment one core cycle after the lanes lose
+       alignment. The last drop that a clear removes is therefore decided
+       one core cycle later for abandonments than for rejections, as the
+       specification gives in section 5. A rejection in the last cycle
+       before the lanes lose alignment arrives together with the
+       abandonments of that loss, and the clear keeps or removes them
+       together.
    * - COUNTER_CLEAR and a read of that counter in the same cycle
      - The read returns the value before the clear.
    * - The axil reset while a commit is pending

@@ -104,6 +104,15 @@ inside the block. A group never straddles two pairs, since 396 is a multiple
 of both legal values of P. The average rate at UHBR20 is two symbols a cycle
 per lane.
 
+This specification describes revision 2 of the register function. It
+changes the ID value to 0x4450_4E02 and counts in PAIRS_DROPPED the pairs
+abandoned at an alignment loss (section 5). Ports, the register map, the
+other fields and counters, latency and throughput are those of release 1.1.
+Revision 2 is made as an ECO on the routed release 1.1 layout, and no
+register is added for it. The abandon decision is taken from the pass
+control's existing register straight to the counter adder, which is why an
+abandonment reaches PAIRS_DROPPED one core cycle ahead of a rejection.
+
 2. Line format
 ==============
 
@@ -373,18 +382,50 @@ W      Decision
 
 An accepted pair takes the free store slot. A rejected pair is not stored and
 not queued to the solver, and it counts once in PAIRS_DROPPED. A pair that
-starts while ``align_run`` is low is neither stored nor counted. The rule
-keeps the store within its two slots. With one pair waiting, a second is
-accepted only when the FIFO has room for the beats of both (at most
-2 x 114 = 228 beats).
+starts while ``align_run`` is low is not offered to the pass control, and it
+is neither stored nor counted. The rule keeps the store within its two
+slots. With one pair waiting, a second is accepted only when the FIFO has
+room for the beats of both (at most 2 x 114 = 228 beats).
 
 When ``align_run`` falls for a lock loss, every accepted pair that has not
-yet ended on all four lanes is abandoned. Its slot is freed, its solver
-entries are dropped and it is not counted in PAIRS_DROPPED, since LOCK_LOSSES
-already counts the event. A pair that has ended on every lane is still
-decoded, and a correction pass that has already started runs to its end. A
-lane reset while ``align_run`` is high instead clears every pair and abandons
-the pass in progress (section 6.3).
+yet ended on all four lanes is abandoned in the first cycle with
+``align_run`` low. Its slot is freed, its solver entries are dropped and it
+counts once in PAIRS_DROPPED. Both slots can be abandoned in that cycle, when
+the first lane has started a pair while the last lane has not ended the one
+before, and PAIRS_DROPPED then adds two. A pair that has ended on every lane
+is still decoded, and a correction pass that has already started runs to
+its end.
+
+The counters therefore account for every pair that is offered. A pair that
+is offered counts once in PAIRS_DECODED when its pass ends, or once in
+PAIRS_DROPPED when it is rejected or abandoned. Until then it is in flight,
+in one of the two store slots, and counts in neither. This holds apart from
+the following cases.
+
+* A lane reset asserted while ``align_run`` is high clears every accepted
+  pair and abandons the pass in progress (section 6.3). None of these pairs
+  is counted, in either counter.
+* The core reset clears the pairs in flight and both counters.
+* A counter clear and counter saturation act on each counter alone
+  (section 6.3 of ``doc/interface.rst``).
+
+The two kinds of drop reach the counter at different times. A rejection is
+registered twice and adds to PAIRS_DROPPED two core cycles after the cycle
+of the decision. An abandonment adds one core cycle after the cycle in which
+it is decided. A rejection decided in the last cycle of ``align_run`` and
+the abandonments decided in the next cycle therefore reach the counter in
+the same cycle, and each of them counts. The counter adder takes up to
+three events a cycle, one rejection and two abandonments, and saturates at
+0xFFFF_FFFF as before.
+
+A COUNTER_CLEAR write with bit 2 set zeroes PAIRS_DROPPED at the end of core
+cycle n, the core cycle that begins at the axil_clk edge that accepts the
+write, and whatever reaches the counter in cycle n is lost. A rejection
+decided in cycle n-2 or earlier, and an abandonment decided in cycle n-1 or
+earlier, is therefore cleared. A rejection decided in cycle n-1 and an
+abandonment decided in cycle n are counted after the clear. A rejection in
+the last cycle of ``align_run`` and the abandonments that follow it are
+always cleared or counted together.
 
 An EB that is full drops the lane's 64-bit word and counts once in
 EB_OVERFLOWS. The lane's bit stream then slips by 64 bits, so its following
@@ -615,7 +656,8 @@ each reset does alone is given in the following table.
      - Clears lane N's capture, both sides of lane N's EB and lane N's lock,
        drops ``align_run``, discards every pair in progress and abandons a
        correction pass in progress, whose open packet closes with
-       ``ts_error``. The other lanes stay locked.
+       ``ts_error``. The discarded pairs are counted in neither
+       PAIRS_DECODED nor PAIRS_DROPPED. The other lanes stay locked.
 
 Every reset input must stay low for at least 64 ns while the clocks of the
 domains that it resets are running. The length is set by the slowest lane
@@ -1250,7 +1292,16 @@ and ``model/test_dpin_model.py`` holds its tests, among them the three-error
 cases of section 4.4. The self-checking testbench ``tb/dpin_tb.sv`` is
 written from this specification. It builds its own pairs with planned
 errors, checks every beat on the east port against them and, at the end of a
-run, reads the counters and compares them with the pairs that it saw. The
+run, reads the counters and compares them with the pairs that it saw. It
+also counts the pairs offered to the pass control from the pairs that its
+lanes send, as the pairs numbered from the first one delivered after each
+reset, clear or alignment loss up to the pair in which the bench breaks the
+alignment, or up to the last whole pair sent. The pairs that a lane reset
+clears are taken from the pair whose pass it abandons up to the last pair
+that started more than 60 ns before the reset (a start closer to the reset
+fails the run). PAIRS_DECODED plus PAIRS_DROPPED must equal the pairs
+offered less those cleared (section 5). The trailing part of a pair that the
+lanes send after the last whole pair stays in flight and is not counted. The
 beats of a pair that closes with ``ts_error`` are compared loosely, with up to
 eight differing bytes a beat (section 4.4). A run passes when its last line
 is ``BENCH PASS``. The twelve runs are listed below.
@@ -1297,12 +1348,23 @@ is ``BENCH PASS``. The twelve runs are listed below.
      - Valid gaps on every lane, ``ts_ready`` at random half the time, a
        1,600-cycle stall and twelve bursts between stalls of 100 to 250
        cycles. At least one pair must be dropped, and PAIRS_DROPPED must
-       equal the pairs missing from the stream.
+       equal the pairs missing from the stream. Then 34 lock losses of lane
+       2 at the parity-block header of a pair q, with lane 2 behind the
+       first lane by 2.5 to 10.5 ns at the pins in 0.5 ns steps, each lag
+       once with q in either store slot. ``ts_ready`` is held low from the
+       end of pair q - 4, so the first lane starts pair q + 1 with q
+       waiting and under 256 beats of room. PAIRS_DROPPED must rise by one
+       (q abandoned, q + 1 not offered) below a lag of 3.5 ns, by two (q + 1
+       rejected, q abandoned) above 9.5 ns, and by one or two between.
      - Pairs delivered and dropped
    * - ``+test=deskew``
      - Lanes 25, 47 and 64 ns behind lane 0 at UHBR20, with dropped pairs
-       allowed and counted. Then UHBR10 with lanes 1 and 3 half a pair
-       (198 ns) behind, where the lanes lock, never align and send nothing.
+       allowed and counted. At this skew lane 1 loses lock at the
+       parity-block header of a pair while the other lanes have started the
+       next one, so both store slots are abandoned in one cycle and
+       PAIRS_DROPPED must rise by exactly two. Then UHBR10 with lanes 1 and
+       3 half a pair (198 ns) behind, where the lanes lock, never align and
+       send nothing.
      - Lane skew at the pins, pairs delivered and dropped
    * - ``+test=uncorrectable``
      - Three-error codewords (L = 2, no root) and codewords with syndromes
@@ -1310,7 +1372,8 @@ is ``BENCH PASS``. The twelve runs are listed below.
        of the three flagged pairs. Four header errors in one pair of lane 3,
        then of lane 0, corrected with no lock loss. Five header errors in
        one pair of lane 3, which loses lock alone (LOCK_LOSSES 1, STATUS
-       lanes 0x7), after which the stream resumes.
+       lanes 0x7) and abandons that pair (PAIRS_DROPPED 1), after which the
+       stream resumes.
      - Beats of flagged pairs that differ from the sent data, when any
    * - ``+test=ppm_fast``
      - Lane clocks 300 ppm fast, first steady, then with ``rx_valid`` gaps
@@ -1322,7 +1385,8 @@ is ``BENCH PASS``. The twelve runs are listed below.
        stops for 260 ns early in a pair while every lane sends. Every EB
        fills and drops words, the rest of that pair must arrive whole, every
        lane loses lock once (LOCK_LOSSES rises by 4), PAIRS_DROPPED rises by
-       one at most, and the lanes align again.
+       exactly one for the next pair (rejected, or abandoned), and the lanes
+       align again.
      - EB_OVERFLOWS, LOCK_LOSSES and beats skipped during the overflow,
        and the pair interrupted by the core_clk stop
    * - ``+test=uhbr10``
@@ -1353,8 +1417,17 @@ is ``BENCH PASS``. The twelve runs are listed below.
      - None
 
 Every run also prints the counters at its end. Counter saturation needs 2^32
-events and is not reached in a bench run. The mutation check of the sign-off
-(``make function``) also runs all twelve runs, with no mutant, on the RTL as
+events and is not reached in a bench run. The lock-loss sweep of the
+backpressure run steps the lock loss across the first lane's start of pair
+q + 1, so that in some steps q + 1 is rejected in the last cycle of
+``align_run`` and q is abandoned in the next, and both reach PAIRS_DROPPED
+in the same cycle (section 5). The bench sees that cycle only through the
+rise of the counter, since it cannot look inside the design. A monitor on
+the pass control, built only for this purpose and not part of the bench,
+counted three or four such steps out of 34 with each of the simulator seeds
+1, 3 and 7, with q in store slot 0 in two of them each time. Two
+abandonments in one cycle are reached by the deskew run. The mutation check
+of the sign-off (``make function``) also runs all twelve runs, with no mutant, on the RTL as
 Yosys reads it, so the bench covers Yosys's reading of the design as well.
 
 While core_clk is stopped, several overflow events of a lane fall between

@@ -47,6 +47,13 @@ BEAT_WORDS        = 4
 PACKET_WORDS      = 64
 
 COUNTER_MAX       = 0xFFFFFFFF
+BLOCK_ID          = 0x44504E02
+
+# Pair acceptance
+STORE_SLOTS       = 2
+ACCEPT_ROOM_BEATS = 256
+REJECT_DELAY      = 2          # decision to PAIRS_DROPPED, core cycles
+ABANDON_DELAY     = 1
 
 
 # ---------------------------------------------------------------------------
@@ -567,6 +574,7 @@ class Counters:
     def __init__(self):
         self.corrected = 0
         self.uncorrectable = 0
+        self.pairs_dropped = 0
         self.pairs_decoded = 0
 
     def add_pass(self, pair):
@@ -574,10 +582,105 @@ class Counters:
         self.uncorrectable = min(self.uncorrectable + pair.uncorrectable, COUNTER_MAX)
         self.pairs_decoded = min(self.pairs_decoded + 1, COUNTER_MAX)
 
+    def add_dropped(self, count=1):
+        """A rejected pair, or pairs abandoned at an alignment loss."""
+        self.pairs_dropped = min(self.pairs_dropped + count, COUNTER_MAX)
+
+
+# ---------------------------------------------------------------------------
+# Pair acceptance
+# ---------------------------------------------------------------------------
+class PairAcceptance:
+    """Store slots and the fate of every pair offered to the pass control.
+
+    A pair is offered when its first lane starts it while align_run is high.
+    It is accepted or rejected then, and an accepted pair is later decoded,
+    abandoned at an alignment loss, or cleared by a lane reset.
+    """
+
+    def __init__(self, counters=None):
+        self.counters = counters if counters is not None else Counters()
+        self.aligned = True
+        self.slots = []            # accepted pairs: [number, lanes ended, pass running]
+        self.offered = 0
+        self.cleared = 0
+
+    def offer(self, number, stream_room):
+        """First lane starts a pair; returns True when it is accepted."""
+        if not self.aligned:
+            return False
+        self.offered += 1
+        waiting = len(self.slots)
+        accepted = waiting == 0 or (waiting == 1 and stream_room >= ACCEPT_ROOM_BEATS)
+        if accepted:
+            self.slots.append([number, set(), False])
+        else:
+            self.counters.add_dropped()
+        return accepted
+
+    def lane_ended(self, number, lane):
+        for slot in self.slots:
+            if slot[0] == number:
+                slot[1].add(lane)
+
+    def start_pass(self):
+        head = self.slots[0]
+        if len(head[1]) != LANES:
+            raise ValueError("a pass needs the pair on every lane")
+        head[2] = True
+
+    def end_pass(self, pair_result):
+        self.slots.pop(0)
+        self.counters.add_pass(pair_result)
+
+    def lose_alignment(self):
+        """align_run falls for a lock loss: abandon what has not ended."""
+        self.aligned = False
+        kept = [slot for slot in self.slots if slot[2] or len(slot[1]) == LANES]
+        self.counters.add_dropped(len(self.slots) - len(kept))
+        self.slots = kept
+
+    def lane_reset(self):
+        """A lane reset while align_run is high clears every pair uncounted."""
+        if self.aligned:
+            self.cleared += len(self.slots)
+            self.slots = []
+        self.aligned = False
+
+    def align(self):
+        self.aligned = True
+
+    def in_flight(self):
+        return len(self.slots)
+
+
+def pairs_dropped_trace(rejections, abandonments, cycles, clear_cycle=None):
+    """PAIRS_DROPPED after each core cycle.
+
+    rejections and abandonments give the cycle of each pass-control
+    decision (an abandonment cycle may repeat for two slots). A rejection
+    reaches the counter two cycles later and an abandonment one cycle later.
+    A clear zeroes the counter at the end of its cycle, and whatever reaches
+    the counter in that cycle is lost.
+    """
+    increments = [0] * cycles
+    for cycle in rejections:
+        if cycle + REJECT_DELAY < cycles:
+            increments[cycle + REJECT_DELAY] += 1
+    for cycle in abandonments:
+        if cycle + ABANDON_DELAY < cycles:
+            increments[cycle + ABANDON_DELAY] += 1
+    value = 0
+    trace = []
+    for cycle in range(cycles):
+        value = 0 if cycle == clear_cycle else min(value + increments[cycle], COUNTER_MAX)
+        trace.append(value)
+    return trace
+
 
 # offset, name, access, reset value (None for write-only)
 REGISTERS = (
-    (0x000, "ID",             "RO",  0x44504E01),
+    (0x000, "ID",             "RO",  BLOCK_ID),
     (0x004, "CONTROL",        "W1S", 0),
     (0x008, "STATUS",         "RO",  0),
     (0x010, "SLOT_NEXT_LO",   "RW",  0),

@@ -106,11 +106,17 @@ def check_beats(beats, words, error):
 
 def check_registers(reset_value):
     expected = {
-        0x000: 0x44504E01, 0x004: 0, 0x008: 0, 0x010: 0, 0x014: 0, 0x018: 0, 0x01C: 0,
+        0x000: 0x44504E02, 0x004: 0, 0x008: 0, 0x010: 0, 0x014: 0, 0x018: 0, 0x01C: 0,
         0x020: 0, 0x024: 0, 0x028: 0, 0x02C: 0, 0x030: 0, 0x034: 0, 0x040: 0,
     }
     for offset in range(0, 0x1000, 4):
         assert reset_value(offset) == expected.get(offset, 0), "offset 0x%03x" % offset
+
+
+def check_offer_accounting(acceptance):
+    counters = acceptance.counters
+    settled = counters.pairs_decoded + counters.pairs_dropped + acceptance.cleared
+    assert settled + acceptance.in_flight() == acceptance.offered
 
 
 def check_golden(lines):
@@ -469,6 +475,139 @@ def test_counters_saturate():
     assert counters.corrected == model.COUNTER_MAX
     assert counters.uncorrectable == 8
     assert counters.pairs_decoded == 1
+
+
+def test_pairs_dropped_saturates():
+    counters = model.Counters()
+    counters.pairs_dropped = model.COUNTER_MAX - 1
+    counters.add_dropped(2)
+    assert counters.pairs_dropped == model.COUNTER_MAX
+
+
+# ---------------------------------------------------------------------------
+# Pair acceptance and PAIRS_DROPPED
+# ---------------------------------------------------------------------------
+PASS_RESULT = model.PairResult([], [], 0, 0, False)
+
+
+def end_on_every_lane(acceptance, number):
+    for lane in range(model.LANES):
+        acceptance.lane_ended(number, lane)
+
+
+def test_acceptance_rule():
+    acceptance = model.PairAcceptance()
+    assert acceptance.offer(0, 0)
+    assert not acceptance.offer(1, 255)
+    assert acceptance.counters.pairs_dropped == 1
+    end_on_every_lane(acceptance, 0)
+    acceptance.start_pass()
+    acceptance.end_pass(PASS_RESULT)
+    assert acceptance.offer(2, 256)
+    assert acceptance.offer(3, 256)
+    assert not acceptance.offer(4, 512)
+    assert acceptance.counters.pairs_dropped == 2
+    check_offer_accounting(acceptance)
+
+
+def test_alignment_loss_abandons_open_pairs():
+    acceptance = model.PairAcceptance()
+    acceptance.offer(0, 512)
+    end_on_every_lane(acceptance, 0)
+    acceptance.offer(1, 512)
+    acceptance.lose_alignment()
+    assert acceptance.counters.pairs_dropped == 1
+    assert acceptance.in_flight() == 1
+    acceptance.start_pass()
+    acceptance.end_pass(PASS_RESULT)
+    assert not acceptance.offer(2, 512)
+    check_offer_accounting(acceptance)
+    assert acceptance.offered == 2
+
+    # two pairs that have not ended on every lane go together
+    acceptance.align()
+    acceptance.offer(3, 512)
+    acceptance.lane_ended(3, 0)
+    acceptance.offer(4, 512)
+    acceptance.lose_alignment()
+    assert acceptance.counters.pairs_dropped == 3
+    check_offer_accounting(acceptance)
+
+
+def test_running_pass_survives_alignment_loss():
+    acceptance = model.PairAcceptance()
+    acceptance.offer(0, 512)
+    end_on_every_lane(acceptance, 0)
+    acceptance.start_pass()
+    acceptance.lose_alignment()
+    assert acceptance.counters.pairs_dropped == 0
+    acceptance.end_pass(PASS_RESULT)
+    assert acceptance.counters.pairs_decoded == 1
+    check_offer_accounting(acceptance)
+
+
+def test_lane_reset_clears_uncounted():
+    acceptance = model.PairAcceptance()
+    acceptance.offer(0, 512)
+    end_on_every_lane(acceptance, 0)
+    acceptance.start_pass()
+    acceptance.offer(1, 512)
+    acceptance.lane_reset()
+    assert acceptance.cleared == 2
+    assert acceptance.counters.pairs_dropped == 0
+    assert acceptance.counters.pairs_decoded == 0
+    check_offer_accounting(acceptance)
+
+
+def test_every_offer_counts_once():
+    rng = random.Random(31)
+    acceptance = model.PairAcceptance()
+    number = 0
+    for _ in range(4000):
+        event = rng.randrange(6)
+        if event == 0:
+            acceptance.offer(number, rng.randrange(513))
+            number += 1
+        elif event == 1 and acceptance.slots:
+            slot = rng.choice(acceptance.slots)
+            acceptance.lane_ended(slot[0], rng.randrange(model.LANES))
+        elif event == 2 and acceptance.slots and len(acceptance.slots[0][1]) == model.LANES:
+            if acceptance.slots[0][2]:
+                acceptance.end_pass(PASS_RESULT)
+            else:
+                acceptance.start_pass()
+        elif event == 3 and rng.randrange(8) == 0:
+            acceptance.lose_alignment()
+        elif event == 4 and not acceptance.aligned:
+            acceptance.align()
+        check_offer_accounting(acceptance)
+    assert acceptance.counters.pairs_dropped > 0
+    assert acceptance.cleared == 0
+
+
+def test_offer_check_fails_when_abandonments_are_not_counted():
+    acceptance = model.PairAcceptance()
+    acceptance.offer(0, 512)
+    acceptance.slots = []
+    with pytest.raises(AssertionError):
+        check_offer_accounting(acceptance)
+
+
+def test_rejection_and_abandonment_reach_the_counter_together():
+    # rejected in the last cycle of align_run, abandoned in the first without
+    trace = model.pairs_dropped_trace([10], [11], 16)
+    assert trace[11] == 0 and trace[12] == 2
+    trace = model.pairs_dropped_trace([], [11, 11], 16)
+    assert trace[11] == 0 and trace[12] == 2
+
+
+def test_clear_against_pairs_dropped_events():
+    assert model.pairs_dropped_trace([10], [11], 16, clear_cycle=12)[-1] == 0
+    assert model.pairs_dropped_trace([10], [11], 16, clear_cycle=11)[-1] == 2
+    # decided in the same cycle as a rejection, an abandonment arrives a
+    # cycle earlier, so a clear can lose one without the other
+    assert model.pairs_dropped_trace([20], [], 32, clear_cycle=21)[-1] == 1
+    assert model.pairs_dropped_trace([], [20], 32, clear_cycle=21)[-1] == 0
 
 
 def test_register_reset_values():

@@ -129,6 +129,7 @@ module dpin #(
     logic [4:0]   fec_corrected_inc;
     logic [3:0]   fec_uncorrectable_inc;
     logic         pair_dropped;
+    logic [1:0]   pair_abandoned;
     logic         pair_decoded;
 
     dpin_fec #(
@@ -154,6 +155,7 @@ module dpin #(
         .fec_corrected_inc     (fec_corrected_inc),
         .fec_uncorrectable_inc (fec_uncorrectable_inc),
         .pair_dropped          (pair_dropped),
+        .pair_abandoned        (pair_abandoned),
         .pair_decoded          (pair_decoded)
     );
 
@@ -218,6 +220,7 @@ module dpin #(
         .fec_corrected_inc     (fec_corrected_inc),
         .fec_uncorrectable_inc (fec_uncorrectable_inc),
         .pair_dropped          (pair_dropped),
+        .pair_abandoned        (pair_abandoned),
         .pair_decoded          (pair_decoded),
         .active_table          (active_table),
         .commit_done           (commit_done),

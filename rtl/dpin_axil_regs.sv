@@ -32,6 +32,7 @@ module dpin_axil_regs (
     input  logic [4:0]   fec_corrected_inc,
     input  logic [3:0]   fec_uncorrectable_inc,
     input  logic         pair_dropped,
+    input  logic [1:0]   pair_abandoned,
     input  logic         pair_decoded,
 
     input  logic [63:0]  active_table,
@@ -51,7 +52,7 @@ module dpin_axil_regs (
     localparam logic [9:0]  ADDR_COUNTER_FIRST  = 10'h008;
     localparam logic [9:0]  ADDR_COUNTER_CLEAR  = 10'h010;
 
-    localparam logic [31:0] BLOCK_ID            = 32'h4450_4E01;
+    localparam logic [31:0] BLOCK_ID            = 32'h4450_4E02;
     localparam int          COUNTERS            = 6;
 
     // -----------------------------------------------------------------------
@@ -194,7 +195,10 @@ module dpin_axil_regs (
 
     assign increment[0] = corrected_q;
     assign increment[1] = {1'b0, uncorrectable_q};
-    assign increment[2] = {4'd0, dropped_q};
+    // Abandonments come straight from the pass control's registered abandon
+    // decision, a cycle ahead of the rejections, so that revision 2 added no
+    // register to the released layout.
+    assign increment[2] = 5'(dropped_q) + 5'(pair_abandoned[0]) + 5'(pair_abandoned[1]);
     assign increment[3] = 5'(overflow_q[0]) + 5'(overflow_q[1]) + 5'(overflow_q[2]) + 5'(overflow_q[3]);
     assign increment[4] = 5'(lock_lost_q[0]) + 5'(lock_lost_q[1]) + 5'(lock_lost_q[2]) + 5'(lock_lost_q[3]);
     assign increment[5] = {4'd0, decoded_q};

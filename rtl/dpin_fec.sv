@@ -28,6 +28,7 @@ module dpin_fec
     output logic [4:0]           fec_corrected_inc,
     output logic [3:0]           fec_uncorrectable_inc,
     output logic                 pair_dropped,
+    output logic [1:0]           pair_abandoned,
     output logic                 pair_decoded
 );
 
@@ -214,5 +215,7 @@ module dpin_fec
         .pair_dropped          (pair_dropped),
         .pair_decoded          (pair_decoded)
     );
+
+    assign pair_abandoned = solver_drop;
 
 endmodule

@@ -11,7 +11,7 @@ module xprop_tb;
     localparam int  RUN_CYCLES   = 3000;
     localparam int  WAIT_LIMIT   = 200;
 
-    localparam logic [31:0] ID_VALUE = 32'h4450_4E01;
+    localparam logic [31:0] ID_VALUE = 32'h4450_4E02;
 
     // Ports
     logic         core_clk;
