@@ -33,6 +33,8 @@ include flow/flow.mk
 
 PLACED_ODB = $(FLOW_RESULTS)/3_5_place_dp.odb
 
+include flow/eco.mk
+
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -D variant=$(FLOW_VARIANT) --out build/signoff/early
 
@@ -44,12 +46,14 @@ ci: model tests function place place-check early
 # ---------------------------------------------------------------------------
 # Sign-off: the signoff command and the project's own checks
 # ---------------------------------------------------------------------------
-OWN_RESULTS = $(FLOW_RESULTS)
+# The release layout is the ECO on release 1.1 (flow/eco.mk). The plain flow
+# above still runs the revised RTL from synthesis, through placement in CI.
+OWN_RESULTS = $(ECO_RESULTS)
 include scripts/own_checks.mk
 
-signoff: final
+signoff: eco
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) --out build/signoff/dpin || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(ECO_VARIANT) --out build/signoff/dpin || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -59,4 +63,4 @@ signoff: final
 include scripts/handoff.mk
 
 clean:
-	rm -rf build/flow build/signoff build/reports build/handoff
+	rm -rf build/flow build/signoff build/reports build/handoff build/base

@@ -625,3 +625,145 @@ The findings are listed in the following table.
      - Global routing repairs setup to a 15 ps margin
        (``flow/grt_pre.tcl``).
      - Runs 18 and 19: func setup at SS +37.2 ps
+
+4. Release 1.2 ECO
+==================
+
+Release 1.2 makes revision 2 of the register interface as a functional ECO
+on the routed release 1.1 layout. Its plan (``doc/eco.rst``), the RTL change
+and the ECO stages were reviewed before the first recorded run, with the
+patch trial on the release 1.1 database and small timing sessions of their
+own. The RTL change meets the request. An abandonment is a one-cycle pulse,
+since the slot is freed at the next edge, and it cannot coincide with a
+rejection in the pass control (one needs ``align_run`` high, the other low)
+or with ``lane_abort`` (``align_run`` is still high in that cycle). The
+counter takes up to three events in a cycle. The one case outside the core
+reset in which a pair is offered and counted nowhere, the lane reset while
+the lanes run aligned, is named in the specification. The trial copied 219
+cells, swept 127 and placed 594 spares in 54 clusters (1.01% of 58,816
+instances, worst register 16.8 um from a cluster). The solver_drop
+registers stand near (60, 141) um and counter 2 near (55, 180) um, about
+45 um apart, and no repair session found a new path under its margin on
+global routing estimates. Its detailed routing had started but had not ended
+a pass when this review closed, and it started from a link to run 19's
+results rather than from a rebuild.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Each of the 54 spare flops (``DFFHQNx1`` with CLK and D on the
+       cluster's tie-low net) is a register without a clock. A timing
+       session of this cell alone reports "There is 1 unclocked
+       register/latch pin" in ``check_setup``, with or without
+       ``set_case_analysis`` or ``set_disable_timing`` on the flop, so the
+       sign-off check ``constrained`` (check_setup clean) fails. The trial
+       sessions ran no sign-off check with spares in place.
+     - Serious
+     - Run ``signoff run --only constrained,clocks,crossings`` on a trial
+       database with spares before the recorded run. In the same session a
+       clock created on the tie pin (one per cluster, with its reason)
+       clears ``check_setup``. Otherwise the flops leave the mix and the
+       miss is written down.
+     - open
+   * - E2
+     - In release 1.1 the only load of the ``axil_arvalid`` port is the
+       hold buffer ``hold6904`` (``HB4xp67``). ``input_side_net`` looks
+       through a single ``BUF*`` load only, so it returns the port net, and
+       the trial hung ``eco2_074384`` (NAND2) and ``eco2_074380`` (AND2) on
+       the port itself. The port then switches two logic gates beside its
+       buffer, against the electrical rule of a buffer at each port. The
+       new path also skips the buffer that release 1.1 put there for shift
+       hold on the AXI inputs.
+     - Serious
+     - Follow the chain of single-load buffers, hold buffer cells included,
+       to the input buffer's output, or take the net that the old cone
+       read. Fail the patch when a port net would gain any load that is
+       not a buffer.
+     - open
+   * - E3
+     - Run 11 stopped a routed ECO stage because ``detailed_route``, in a
+       session of its own on the routed database, went to 603,048 and then
+       970,668 violations in its first pass. ``flow/eco_route.tcl`` is
+       the same kind of session, without the flow's own detailed routing
+       arguments (via-in-pin layers, end iteration, seed). The plan does
+       not say what differs now, and the trial's route had not ended a
+       pass when this review closed.
+     - Serious
+     - Route the trial's ``7_3_repair.odb`` with this script before the
+       recorded run, with the arguments of the flow's own detailed route.
+       Stop the stage when the first pass reports more violations than
+       the touched nets could explain, and record the count.
+     - open
+   * - E4
+     - The patch removes all 79,867 start fillers and the fill stage places
+       new ones. The ``[frozen]`` table keeps ``placement`` (no start cell
+       moved or removed) and excepts only the 127 swept gates, so every
+       filler that was moved or is gone would fail ``frozen``, unless the
+       check leaves filler cells out.
+     - Serious
+     - Run ``signoff run --only frozen`` on a trial final database. If the
+       fillers count, remove only the fillers under new cells and spares,
+       or except ``FILLER*`` with its reason, and state it in
+       ``doc/eco.rst`` section 4.
+     - open
+   * - E5
+     - The base rebuild has never been compared with the sums. The trial
+       took ``ECO_BASE_TARGET`` as a link to run 19's results. The release
+       1.1 flow runs at 8 threads with multi-threaded placement and
+       routing, and no commit of this project has been built twice and
+       compared byte for byte. If the rebuilt ``6_final.def`` differs by
+       one byte, ``make eco`` stops and release 1.2 cannot be built.
+     - Serious
+     - Run ``do-eco-base`` once now in a folder of its own (about two
+       hours) and check the sums. If they differ, compare the rebuild with
+       run 19 by content (cells, places, nets and wires) and record both
+       results.
+     - open
+   * - E6
+     - The requirements keep the frozen design's RTL and scripts as they
+       are and put an ECO's RTL change in a patch under ``eco/`` that make
+       applies to a copy. The plan edits ``rtl/``, ``tb/``, the model and
+       ``flow/eco.tcl`` in place, builds the start from
+       ``git archive 97d6dcc``, and CI's ``make place`` now runs the
+       revised RTL. A checkout without that commit in its history cannot
+       build the start.
+     - Serious
+     - Keep ``rtl/`` and the release 1.1 scripts as released, put revision
+       2 in ``eco/`` as a patch that ``eco-synth`` applies to a copy in the
+       build folder, and build the start from the checkout's own files.
+     - open
+   * - E7
+     - Every start cell is dont_touch, and odb refuses to reconnect a pin
+       of a dont_touch instance, so no buffer can be put in front of a
+       start load. The patch removes the wires of 137 touched nets, the
+       boundary nets with their start loads among them, for example ``_000349_`` of
+       ``solver_drop[1]`` (eight start loads, ``scan_lockup_449`` among
+       them) and the ``axil_arvalid`` port net. A start endpoint behind
+       such a net whose hold falls after rerouting cannot be repaired. The
+       trial already lists two start endpoints under the 10 ps margin
+       that the repair left (``active_table[30]`` at 9.77 ps, func FF, and
+       lane 3 ``ready_sync.meta_q`` at 9.25 ps, shift FF).
+     - Minor
+     - Report in each repair session the start endpoints whose slack fell
+       against the start database, and fail the session if one goes below
+       zero. Hang new loads on a touched start net behind one new buffer
+       where the route allows.
+     - open
+   * - E8
+     - ``check-frozen-table`` has no bad case, against the rule that every
+       own check is seen to fail once. A table that lists one swept gate
+       too few or too many is never shown to fail. The committed table
+       matches the trial's latest patch report (127 swept gates).
+     - Minor
+     - Add a bad table and patch report under ``tests/cases/`` with a
+       pytest that expects the check to fail.
+     - open

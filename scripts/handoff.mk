@@ -4,7 +4,7 @@
 
 PYTHON          ?= /usr/bin/python3
 HANDOFF         ?= build/handoff
-HANDOFF_RESULTS ?= $(FLOW_RESULTS)
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
 HANDOFF_WORK    ?= build/reports/handoff
 HANDOFF_SIGNOFF ?= build/signoff/dpin/report.json
 HANDOFF_THREADS ?= 4

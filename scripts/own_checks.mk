@@ -11,8 +11,9 @@ OWN_CHAINS  ?= $(OWN_RESULTS)/scan_chains.json
 OWN_REPORTS ?= build/reports
 OWN_CLOCKS  ?= build/signoff/dpin/timing/func/SS/sta.tsv
 OWN_THREADS ?= 4
+OWN_REPORTS_FLOW ?= $(ECO_REPORTS)
 
-OWN_CHECKS = check-clocks check-gray check-cells check-clock-slew sim-xprop sim-scan
+OWN_CHECKS = check-clocks check-gray check-cells check-clock-slew check-spares check-frozen-table sim-xprop sim-scan
 OWN_TIMING = --odb $(OWN_ODB) --spef $(OWN_SPEF) --threads $(OWN_THREADS) --work $(OWN_REPORTS)/sessions
 
 .PHONY: own-checks own-checks-test $(OWN_CHECKS)
@@ -42,6 +43,13 @@ check-cells:
 
 check-clock-slew:
 	$(PYTHON) scripts/check_clock_slew.py $(OWN_TIMING)
+
+check-spares:
+	openroad -python -exit scripts/check_spares.py --odb $(OWN_ODB)
+
+# The [frozen] table excepts exactly the gates that the patch swept
+check-frozen-table:
+	$(PYTHON) scripts/eco_frozen.py --patch $(OWN_REPORTS_FLOW)/7_2_patch.json --out signoff/eco_frozen.toml --check
 
 # -----------------------------------------------------------------------------
 # Netlist simulations

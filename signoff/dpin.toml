@@ -1,12 +1,13 @@
 # ---------------------------------------------------------------------------
 # dpin.toml    sign-off configuration of the dpin block
 # ---------------------------------------------------------------------------
-include  = "signoff/dpin.limits.toml"
+include  = ["signoff/dpin.limits.toml", "signoff/eco_frozen.toml"]
 design   = "design.json"
 patience = 4
 
+# Release 1.2 is the ECO variant; CI's early check names the plain flow's
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/dpin/$variant/1_2_yosys.v"

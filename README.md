@@ -158,12 +158,12 @@ every signal port has an arc in each model or is named with its reason.
 
 ## RTL freeze
 
-The RTL is frozen at the commit that brought in revision 2 of the register
-interface (ID 0x4450_4E02, abandoned pairs counted in PAIRS_DROPPED), the
-first commit whose message starts with "Revision 2". Revision 2 was asked
-for after hand-off as a change to be made on the routed layout, and rtl/,
-the model, the testbench and the documents took it in one step. Releases up
-to 1.1 were built from the RTL frozen at commit a3cd817. The frozen outline is the one of run
+The RTL is frozen at commit 6549f65, which brought in revision 2 of the
+register interface (ID 0x4450_4E02, abandoned pairs counted in
+PAIRS_DROPPED). Revision 2 was asked for after hand-off as a change to be
+made on the routed layout, and rtl/, the model, the testbench and the
+documents took it in one step. Releases up to 1.1 were built from the RTL
+frozen at commit a3cd817. The frozen outline is the one of run
 03: die 131.328 x 209.520 um (die_area_um2 27,516, core 26,784 um2), from
 52% utilization of cell and macro area over the core less the south-west
 keep-out (51.6% at placement). A later RTL change needs a reason from a
