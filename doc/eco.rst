@@ -70,8 +70,14 @@ database. A stage is redone only when the content of its inputs changes.
    patch's cells and the nets that reach them change. Setup is repaired to a
    15 ps margin at SS in func, and hold to the flow's 10 ps margin.
 6. Detailed routing runs on the whole database and routes the nets without
-   wires. A second repair round on extracted parasitics follows, and routing
-   runs again only if that round changed anything.
+   wires. Read back into a new router session, the clock root nets' routes
+   break their own double-spacing rule on M1 at 761 places that the router
+   which drew them had passed, and no router pass clears them, so the rule
+   is taken off for the session and put back after it. Should violations
+   remain, the nets that they name are routed again without their wires,
+   and then every signal net along its guides. A second repair round on
+   extracted parasitics follows, and routing runs again only if that round
+   changed anything.
 7. Filler cells are placed again, and the flow's own finish steps write the
    final database, netlist, SPEF and GDS.
 
