@@ -51,7 +51,7 @@ ci: model tests function place place-check early
 OWN_RESULTS = $(ECO_RESULTS)
 include scripts/own_checks.mk
 
-signoff: eco
+signoff: eco-layout
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D variant=$(ECO_VARIANT) --out build/signoff/dpin || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -46,7 +46,7 @@ CI, ``make final``) runs the revised RTL from synthesis.
 ===============
 
 No tool computes a functional patch, so the patch is built by copying cones.
-The stages are run by ``make eco`` (``flow/eco.mk``), and each writes a
+The stages are run by ``make eco-layout`` (``flow/eco.mk``), and each writes a
 database. A stage is redone only when the content of its inputs changes.
 
 1. The revised RTL is synthesised with release 1.1's settings into the

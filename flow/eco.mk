@@ -38,7 +38,7 @@ BASE_BUILD = rm -rf $(BASE_WORK)/build && mkdir -p $(BASE_WORK) && \
 # of its inputs, this file among them, has changed.
 ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: eco eco-base eco-synth eco-patch eco-repair eco-route eco-fill eco-final
+.PHONY: eco-layout eco-base eco-synth eco-patch eco-repair eco-route eco-fill eco-final
 .PHONY: do-eco-base do-eco-synth do-eco-patch do-eco-repair do-eco-route do-eco-reroute do-eco-fill do-eco-final
 
 eco-base:
@@ -160,7 +160,7 @@ do-eco-final:
 	rm -f $(ECO_RESULTS)/6_*
 	$(ECO_ORFS) do-finish do-gds
 
-eco: eco-final
+eco-layout: eco-final
 
 # -----------------------------------------------------------------------------
 # Record: cells and wires against the start, and the marked layout picture

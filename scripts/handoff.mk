@@ -49,7 +49,7 @@ HANDOFF_CHECK = SLOW_LIB_FILES="$(call handoff_libraries,ss)" FAST_LIB_FILES="$(
 
 .PHONY: handoff handoff-views handoff-check
 
-handoff: eco
+handoff: eco-layout
 	$(MAKE) --no-print-directory handoff-views
 
 # -----------------------------------------------------------------------------
