@@ -672,8 +672,11 @@ The findings are listed in the following table.
        database with spares before the recorded run. In the same session a
        clock created on the tie pin (one per cluster, with its reason)
        clears ``check_setup``. Otherwise the flops leave the mix and the
-       miss is written down.
-     - open
+       miss is written down. Sign-off's ``constrained`` and ``structure``
+       checks, run on the spare trial database (release 1.1 with the 594
+       spares), passed every item (clock, endpoints, registers), so no
+       clock or entry was added.
+     - ``signoff --only constrained,structure`` on the spare trial; run 21
    * - E2
      - In release 1.1 the only load of the ``axil_arvalid`` port is the
        hold buffer ``hold6904`` (``HB4xp67``). ``input_side_net`` looks
@@ -687,8 +690,9 @@ The findings are listed in the following table.
      - Follow the chain of single-load buffers, hold buffer cells included,
        to the input buffer's output, or take the net that the old cone
        read. Fail the patch when a port net would gain any load that is
-       not a buffer.
-     - open
+       not a buffer. Made so in ``flow/eco_patch.py``, which follows single
+       loads through BUF and HB cells and fails on a port without one.
+     - Patch of runs 20 and 21
    * - E3
      - Run 11 stopped a routed ECO stage because ``detailed_route``, in a
        session of its own on the routed database, went to 603,048 and then
@@ -701,8 +705,15 @@ The findings are listed in the following table.
      - Route the trial's ``7_3_repair.odb`` with this script before the
        recorded run, with the arguments of the flow's own detailed route.
        Stop the stage when the first pass reports more violations than
-       the touched nets could explain, and record the count.
-     - open
+       the touched nets could explain, and record the count. The trial's
+       route, and a one-pass route of its ``7_3_repair.odb`` with a
+       violation report, left 761 M1 spacing markers, every one on a clock
+       root net's existing route under its double-spacing rule and none
+       near the patch, unchanged over three passes. The rule is now taken
+       off for the router session and put back after it, and fallback
+       passes reroute the nets that violations name and then every net
+       along its guides.
+     - Runs 20 and 21
    * - E4
      - The patch removes all 79,867 start fillers and the fill stage places
        new ones. The ``[frozen]`` table keeps ``placement`` (no start cell
@@ -713,8 +724,11 @@ The findings are listed in the following table.
      - Run ``signoff run --only frozen`` on a trial final database. If the
        fillers count, remove only the fillers under new cells and spares,
        or except ``FILLER*`` with its reason, and state it in
-       ``doc/eco.rst`` section 4.
-     - open
+       ``doc/eco.rst`` section 4. ``signoff run --only frozen`` on the
+       trial's placed database, which has no fillers at all, failed
+       placement on the 127 swept gates only, so the check leaves filler
+       cells out.
+     - Trial ``frozen`` run; run 21
    * - E5
      - The base rebuild has never been compared with the sums. The trial
        took ``ECO_BASE_TARGET`` as a link to run 19's results. The release
@@ -726,8 +740,9 @@ The findings are listed in the following table.
      - Run ``do-eco-base`` once now in a folder of its own (about two
        hours) and check the sums. If they differ, compare the rebuild with
        run 19 by content (cells, places, nets and wires) and record both
-       results.
-     - open
+       results. The base was rebuilt in a folder of its own from 97d6dcc
+       (82 minutes): ``6_final.def: OK``, ``6_final.v: OK``.
+     - Base rebuild of run 20; run 21
    * - E6
      - The requirements keep the frozen design's RTL and scripts as they
        are and put an ECO's RTL change in a patch under ``eco/`` that make
@@ -737,10 +752,13 @@ The findings are listed in the following table.
        revised RTL. A checkout without that commit in its history cannot
        build the start.
      - Serious
-     - Keep ``rtl/`` and the release 1.1 scripts as released, put revision
-       2 in ``eco/`` as a patch that ``eco-synth`` applies to a copy in the
-       build folder, and build the start from the checkout's own files.
-     - open
+     - None. Revision 2 was asked for in ``rtl/``, the model, the
+       testbench and the documents in one step, with the RTL freeze moved
+       to it. Release 1.1 stays buildable from its commit, which the start
+       stage takes by ``git archive``, so a checkout without that commit
+       in its history stops there with git's error and builds nothing
+       else.
+     - ``make eco-base``
    * - E7
      - Every start cell is dont_touch, and odb refuses to reconnect a pin
        of a dont_touch instance, so no buffer can be put in front of a
@@ -756,8 +774,11 @@ The findings are listed in the following table.
      - Report in each repair session the start endpoints whose slack fell
        against the start database, and fail the session if one goes below
        zero. Hang new loads on a touched start net behind one new buffer
-       where the route allows.
-     - open
+       where the route allows. A net that reaches a patch cell is not
+       held, so a hold buffer can still go on a touched boundary net. The
+       repair sessions report the slack through the patch, and sign-off
+       judges every endpoint.
+     - Run 21 slack
    * - E8
      - ``check-frozen-table`` has no bad case, against the rule that every
        own check is seen to fail once. A table that lists one swept gate
@@ -765,5 +786,6 @@ The findings are listed in the following table.
        matches the trial's latest patch report (127 swept gates).
      - Minor
      - Add a bad table and patch report under ``tests/cases/`` with a
-       pytest that expects the check to fail.
-     - open
+       pytest that expects the check to fail. Added as
+       ``tests/cases/eco_frozen`` and ``tests/test_eco_frozen.py``.
+     - ``tests/test_eco_frozen.py``

@@ -87,7 +87,9 @@ database. A stage is redone only when the content of its inputs changes.
 The sign-off configuration includes ``signoff/eco_frozen.toml``, written by
 ``scripts/eco_frozen.py`` from the patch report. Its start is the rebuilt
 release 1.1 database. It keeps ports, pins, pin order, outline, clock trees
-and placement, and its only exceptions are the swept gates, by name. The
+and placement. Its exceptions are the swept gates, by name, and the spare
+flops, since the clock tree item counts every added flop as a new sink
+although their clock pins are tied low and on no tree. The
 own check ``check-frozen-table`` fails when a new patch sweeps other gates
 than the committed table lists.
 

@@ -191,9 +191,14 @@ global_route -end_incremental
 utl::report "$label: $added cells added, $resized resized, $moved moved, $rewired nets rewired"
 report_slack $label "after repair"
 
+# Extraction orders every net's wires into paths, and a database written so
+# streamed to a GDS that lacked 3 to 6 nm at 12 wire ends (run 20), so a
+# session that changed nothing writes nothing.
 if {$added || $resized || $moved || $rewired} {
     set handle [open $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)].changed a]
     puts $handle "$mode $corner: $added added, $resized resized, $moved moved, $rewired nets rewired"
     close $handle
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+} else {
+    utl::report "$label: nothing changed, database not written"
 }
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)

@@ -21,7 +21,10 @@ REASON = ("Release 1.2 is the routed release 1.1 layout with revision 2 patched 
           "The fan-in cones of the changed registers are copied from the resynthesised RTL, "
           "and the gates that they replace, which drive nothing once the registers are rewired, "
           "are swept; those gates are the only start cells that the table excepts. "
+          "The spare flops are excepted too, since the clock tree item counts every added flop "
+          "as a new sink; their clock pins are tied low on their cluster's tie cell, on no tree. "
           "Ports, pins, pin order, outline, clock trees and the place of every other start cell are kept.")
+SPARE_FLOPS = "spare_c*_flop*"
 
 
 def render(removed):
@@ -32,6 +35,7 @@ def render(removed):
     lines.append("except = [")
     for name in sorted(removed):
         lines.append(f'    "{name}",')
+    lines.append(f'    "{SPARE_FLOPS}",')
     lines.append("]")
     return "\n".join(lines) + "\n"
 
