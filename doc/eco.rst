@@ -30,7 +30,13 @@ Register                                     Count  Cause
 ===========================================  =====  ==================================
 ``u_regs.counter_q[64]`` to ``[95]``         32     Counter 2 (PAIRS_DROPPED) increment
 ``u_regs.axil_rdata[0]``, ``[1]``            2      ID constant in the read multiplexer
+Nine ``u_chien.scrambler_state`` bits        9      Restructured by the resynthesis
 ===========================================  =====  ==================================
+
+The scrambler state bits keep their function. The resynthesis built their
+next state differently, and sign-off's equivalence proof left the release's
+cones against the new netlist's undecided (run 20), so their new cones are
+copied too. The patch then adds 650 cells and sweeps 168.
 
 2. Start
 ========

@@ -31,6 +31,13 @@ except = [
     "_075130_",
     "_075131_",
     "_075132_",
+    "_081278_",
+    "_081279_",
+    "_081280_",
+    "_081281_",
+    "_085984_",
+    "_085985_",
+    "_085986_",
     "_090098_",
     "_090099_",
     "_090100_",
@@ -134,6 +141,40 @@ except = [
     "_090209_",
     "_090210_",
     "_090211_",
+    "_091216_",
+    "_091217_",
+    "_091218_",
+    "_091219_",
+    "_091220_",
+    "_091221_",
+    "_091226_",
+    "_091227_",
+    "_091228_",
+    "_091229_",
+    "_091230_",
+    "_091237_",
+    "_091238_",
+    "_091239_",
+    "_091240_",
+    "_091241_",
+    "_091246_",
+    "_091247_",
+    "_091248_",
+    "_091249_",
+    "_091250_",
+    "_091251_",
+    "_091257_",
+    "_091258_",
+    "_091259_",
+    "_091260_",
+    "_091261_",
+    "_091262_",
+    "_091263_",
+    "_091264_",
+    "_091265_",
+    "_091266_",
+    "_091267_",
+    "_091268_",
     "_097897_",
     "_097898_",
     "spare_c*_flop*",
