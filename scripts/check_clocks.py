@@ -204,7 +204,13 @@ dict for {name item} $sinks {
     lassign $item kind pin
     set clocks [lmap clock [get_property $pin clocks] {get_property $clock name}]
     if {[llength $clocks] == 0} {
-        puts "UNCLOCKED $kind $name"
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        set tied [expr {$driver ne "" && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]}]
+        if {$tied && [string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+            puts "SPARE $kind $name"
+        } else {
+            puts "UNCLOCKED $kind $name"
+        }
     } elseif {[llength $clocks] > 1} {
         puts "MULTIPLE $kind $name [join $clocks ,]"
     } else {
@@ -222,6 +228,7 @@ def parse_sinks(text):
     clocks = {}
     sinks = []
     problems = []
+    spares = []
     generators = {}
     records = 0
     end = None
@@ -262,6 +269,12 @@ def parse_sinks(text):
             if len(fields) != 3:
                 raise CheckError(f"unparsed line: {line}")
             generators[fields[2]] = fields[1]
+        elif key == "SPARE":
+            # A spare flop's clock pin is tied low on its cluster's tie cell
+            if len(fields) != 3:
+                raise CheckError(f"unparsed line: {line}")
+            spares.append(fields[2])
+            records += 1
         elif key in ("UNCLOCKED", "MULTIPLE"):
             if len(fields) < 3:
                 raise CheckError(f"unparsed line: {line}")

@@ -302,3 +302,11 @@ def test_scan_missing_chain_description_fails(tmp_path):
                         CHAINS=os.path.join(CASES, "absent.json"))
     assert result.returncode == 1
     assert "missing chain description" in result.stdout
+
+
+def test_spare_flop_tied_is_not_a_sink_but_an_unclocked_spare_fails():
+    clocks, sinks, problems, _ = check_clocks.parse_sinks(case_text("clocks_bad", "spares.txt"))
+    assert not any(sink["name"].startswith("spare_") for sink in sinks)
+    text = "\n".join(problems)
+    assert "spare_c0_flop0" not in text
+    assert "spare_c1_flop0/CLK (register) has no clock" in text
