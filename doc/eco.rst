@@ -30,13 +30,16 @@ Register                                     Count  Cause
 ===========================================  =====  ==================================
 ``u_regs.counter_q[64]`` to ``[95]``         32     Counter 2 (PAIRS_DROPPED) increment
 ``u_regs.axil_rdata[0]``, ``[1]``            2      ID constant in the read multiplexer
-Nine ``u_chien.scrambler_state`` bits        9      Restructured by the resynthesis
+``u_chien.scrambler_state``, lanes 0 to 2    69     Restructured by the resynthesis
 ===========================================  =====  ==================================
 
-The scrambler state bits keep their function. The resynthesis built their
-next state differently, and sign-off's equivalence proof left the release's
-cones against the new netlist's undecided (run 20), so their new cones are
-copied too. The patch then adds 650 cells and sweeps 168.
+The scrambler state registers keep their function. The resynthesis built
+their next state differently from release 1.1, and sign-off's equivalence
+proof left some of the release's cones against the new netlist's undecided
+(nine bits of lanes 0 to 2 in run 20, and another bit of lane 0 once those
+nine were copied), so the new cones of all 23 bits of those three lanes are
+copied too. With them the proof settles every register. The patch then
+adds 818 cells and sweeps 523.
 
 2. Start
 ========
