@@ -234,6 +234,24 @@ from the stage named. Area is standard-cell area without tap and fill cells.
      - 0
      - 0 (sign-off)
      - 8,508 (sign-off)
+   * - 20
+     - 729ca71
+     - Release 1.2 ECO on the rebuilt release 1.1 database, full sign-off (SIGNOFF FAIL: gatesim, equiv, frozen, routing, drc, lvs)
+     - +37.3 (sign-off)
+     - 0 (sign-off)
+     - +3.8 func, +3.8 shift (sign-off)
+     - 0
+     - 18,071 (sign-off)
+     - 8,582 (sign-off)
+   * - 21 to 23
+     - a6f2eb3 to 3563801
+     - Clean runs of the ECO, each stopped in the start's rebuild when run 20 or a trial showed a fault that it carried
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2. Records
 ==========
@@ -256,3 +274,4 @@ Each run that decided something has a short record.
 * ``14_candidate.rst``: RVT launching flops on the axil-to-core paths, the job's before-and-after table against run 10, with ``14_worst_paths.txt`` and the layout picture
 * ``16_candidate.rst``: the kit's hold buffer cells in the hold sessions, 1,023 hold buffers (140 on lane inputs), shift skew 66.4 ps, every sign-off check but the record passed, func setup at SS +7.2 ps
 * ``19_release.rst``: release 1.1, with runs 16 and 18 that led to it, before-and-after tables by class, group and domain against run 10, SIGNOFF PASS, with ``19_worst_paths.txt`` and ``19_handoff.txt``
+* ``20_candidate.rst``: the first ECO run of release 1.2, the start rebuilt to run 19's sums, SIGNOFF FAIL on the spare flops in the frozen table, on wires ordered by extraction, on a bench replay in the deskew run and on undecided scrambler cones, with the fixes

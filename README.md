@@ -183,11 +183,14 @@ KLayout, and Python 3 with pytest and docutils (Debian's `python3-pytest` and
 | --- | --- |
 | `make ci` | The test command: model tests, own-check tests, lock, design, bench, coverage and mutants, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make bench` | The twelve testbench runs through `signoff` |
-| `make place` / `cts` / `route` | The flow stages of the release flow (default variant `base`) |
-| `make eco` | The functional hold stages (one corner a session) and the shift-mode hold stage after the trees, routing, and the ECO stage, which reports the routed slack of each mode and corner with the sign-off constraints |
-| `make final` | The flow to GDS, ECO stage included |
-| `make signoff` | `make final`, then `signoff run` and the project's own checks |
-| `make handoff` | GDS, netlist with chain description, plain SDC and Liberty by mode at SS and FF, SPEF, LEF and the Gray bus report in `build/handoff/`, each read back, the SDC timed against sign-off and every signal port checked for an arc |
+| `make place` / `cts` / `route` | The stages of the full flow on the current RTL (variant `base`), as release 1.1 ran them |
+| `make eco` | The full flow's functional hold stages (one corner a session), shift-mode hold stage, routing, and the routed stage that reports each mode and corner's slack with the sign-off constraints |
+| `make final` | The full flow to GDS on the current RTL; not the release layout |
+| `make eco-base` | Release 1.1's routed database, built by its own flow from commit 97d6dcc in `build/base` and checked against run 19's DEF and netlist sums (`flow/eco_base.sha256`) |
+| `make eco-layout` | Release 1.2's layout: revision 2 patched into release 1.1's routed database (`flow/eco.mk`, `doc/eco.rst`), variant `eco` |
+| `make eco-report` | Cells and wires changed against the start, and the layout picture with the patch and the spares marked, in `build/reports/eco/` |
+| `make signoff` | `make eco-layout`, then `signoff run` and the project's own checks on the ECO database |
+| `make handoff` | From the ECO database: GDS, netlist with chain description, plain SDC and Liberty by mode at SS and FF, SPEF, LEF and the Gray bus report in `build/handoff/`, each read back, the SDC timed against sign-off and every signal port checked for an arc |
 
 The sign-off figures of run 18 are recorded in `runs/signoff.csv` (written by `signoff run --record` on run 18's database), and run 19 gave the same figures. CI (`.ci/run`) passed on a clean clone of commit 97d6dcc with an empty HOME in about 13 minutes, alongside run 19. `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
 is 4 (doc/spec.rst, section 10.4). Trial variants of the flow (c, e, p and x
