@@ -38,20 +38,22 @@ synchronizers take every crossing.
 -----------------------------
 
 The mean clock arrival at the registers, from each clock pin, is given in
-the following table for the router's balancing (sign-off figures of run 19,
-the release 1.1 run, commit 97d6dcc). The port budgets of
-``doc/interface.rst`` count from these mean arrivals.
+the following table for the router's balancing (sign-off figures of run 24,
+the release 1.2 run, commit 638e8b0). The port budgets of
+``doc/interface.rst`` count from these mean arrivals. Against release 1.1
+(run 19) the core_clk and scan_clk means rose by 0.2 ps and the axil_clk
+mean fell by 0.9 to 1.6 ps, and the lane clocks moved by 0.1 ps at most.
 
 =============  ==========  ==========  ==========
 Clock          SS (ps)     TT (ps)     FF (ps)
 =============  ==========  ==========  ==========
-core_clk       294.5       223.1       182.2
-axil_clk       303.6       226.0       182.3
-rx_clk0        82.3        62.6        52.2
+core_clk       294.8       223.3       182.4
+axil_clk       302.0       224.9       181.4
+rx_clk0        82.2        62.6        52.2
 rx_clk1        82.6        62.9        52.4
 rx_clk2        80.6        61.5        51.4
 rx_clk3        82.3        63.2        53.3
-scan_clk       293.7       222.4       181.6
+scan_clk       293.9       222.6       181.8
 =============  ==========  ==========  ==========
 
 axil_clk counts from the core_clk pin, since its divider is clocked there.
@@ -325,3 +327,36 @@ draws 95.8 mW at the typical corner, of which 79.8 mW is in the macros at
 their typical-view figures and 6.2 mW in the clock network (sign-off power
 of run 19, commit 97d6dcc). The static drop with that power is 1.91% on VDD
 and 1.69% on VSS.
+
+8. Release 1.2 against release 1.1
+==================================
+
+Release 1.2 changes the ID register and the PAIRS_DROPPED rule
+(``doc/interface.rst`` section 6.2) and is made as an ECO on the routed
+release 1.1 layout, so an instance of release 1.1 in the router's floorplan
+takes release 1.2 in the same place with no change to its surroundings.
+The hand-off views of trial 24a, built by ``make handoff`` from the release
+1.2 database, compare with those of run 19 as listed below.
+
+=====================  =============================================================
+View                   Against release 1.1
+=====================  =============================================================
+LEF                    Identical, byte for byte: outline, pins and obstructions
+Ports, pin order       Identical (sign-off frozen check)
+Scan chains            Identical, byte for byte: 8 chains, 760 lockup latches
+Netlist                818 cells added, 523 removed, 594 spare cells added,
+                       7.92 MB against 7.82 MB
+Liberty                Same pins and the same number of arcs in each model, with
+                       1,324 lines of table values changed in the func SS model
+SDC                    The same constraints, with the clock arrivals that the
+                       budgets count from taken from the new database
+SPEF                   The patch's nets, the rerouted nets and the spares' tie
+                       nets, 87.2 MB against 85.9 MB
+GDS                    Patched cells, spares, fill and the rerouted wires,
+                       77.0 MB against 76.1 MB
+Gray bus report        Worst delay 296.3 ps and skew 89.7 ps (296.3 and 89.5 before)
+=====================  =============================================================
+
+The hand-off SDC gave sign-off's worst slack within 0.001 ps in both modes
+at SS and FF. Power on the workload run rose from 95.78 to 95.85 mW, and the
+static drop stayed at 1.91% on VDD and 1.69% on VSS.

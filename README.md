@@ -20,6 +20,52 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Status
 
+**Release 1.2** applies to commit 638e8b0 and is run 24. It makes revision
+2 of the register interface (ID 0x4450_4E02, abandoned pairs counted in
+PAIRS_DROPPED) as a functional ECO on release 1.1's routed layout
+(`doc/eco.rst`, `flow/eco.mk`). `make signoff` on a clean checkout of that
+commit with an empty build folder ({RUN24_WINDOW} UTC on 2026-12-25,
+recorded in `runs/24_release.rst`) rebuilt release 1.1 from commit 97d6dcc
+to run 19's DEF and netlist sums, patched it and ended with
+
+    {VERDICT}
+
+{OWNCHECKS}
+
+The patch copied the next-state cones of 103 registers from the
+resynthesised RTL (counter 2, read data bits 1:0, and the scrambler state of
+lanes 0 to 2, whose cones the resynthesis had restructured), 818 cells, and
+swept the 523 gates that they replaced. No start cell moved or changed size,
+and the clock trees, scan chains, ports, pins and outline are those of
+release 1.1, as sign-off's frozen check found. 594 spare cells in 54
+clusters are placed for the next metal-only change, every register within
+16.8 um of one. The targets of the ECO are given below.
+
+| Target of release 1.2 | Limit | Run 24 | Met |
+| --- | --- | --- | --- |
+| Start cells moved; clock-tree cells, places and sinks changed | none | none (frozen: placement and clock_tree pass) | yes |
+| Ports, pins, pin order, outline | unchanged | unchanged (frozen) | yes |
+| Cells added, spares not counted | <= 1,000 | 818 | yes |
+| Cells removed | <= 1,000 | 523 swept | yes |
+| Start cells resized | with a reason | 0 | yes |
+| Nets rerouted | reported, with reasons outside the patch | 249 of the patch, 312 neighbours moved by the router, 872 new | yes |
+| Slack, every mode and corner | >= 0 ps | worst +3.8 ps (hold, FF) | yes |
+| Func setup at SS | >= +10 ps | +37.2 ps | yes |
+| Hold buffers | <= 2,000 | 1,023 | yes |
+| Instances without spares (with) | <= 60,000 | 59,019 (59,613) | yes |
+| Skew and insertion of every clock, SS and FF | within 2 ps of run 19 | within 1.7 ps (axil insertion at SS 326.0 against 327.7) | yes |
+| Power | <= 95.8 + 0.3 mW | 95.85 mW | yes |
+| DRC, LVS, routing | clean | clean | yes |
+| Static IR drop | <= 2% | 1.91% VDD | yes |
+| Spares | ~1% of instances, every register within 20 um | 594 (1.01%), worst 16.8 um | yes |
+| ECO run time | recorded | 29.5 min of stages against 82 min for the full flow's rebuild | yes |
+
+The equivalence check proves the layout against the resynthesised netlist
+of the revised RTL, and the RTL check against the RTL; the frozen table
+(`signoff/eco_frozen.toml`, written by `scripts/eco_frozen.py`) excepts only
+the 523 swept gates and the 54 spare flops, whose clock pins are tied low
+but which the clock tree item counts as new sinks.
+
 **Release 1.1** applies to commit 97d6dcc. It is signed off: `make
 signoff` on a clean checkout of that commit with an empty build folder (run
 19, 16:08 to 17:59 UTC on 2026-12-25, recorded in `runs/19_release.rst`) ended
@@ -31,9 +77,10 @@ and every own check passed (clocks, Gray buses, cells, clock-path slew,
 four-state simulation, scan shift simulation), with `signoff/pending`
 empty. `signoff run --record` and `signoff run --release` on the same
 database passed, and `make handoff` built every view, read each back and
-timed the hand-off SDC equal to sign-off. The tables below come from that
-run. Paths that touch the SRAM macros rest on their typical-only views and
-are estimates.
+timed the hand-off SDC equal to sign-off. The table of release 1.1's own
+targets below comes from that run, and the main table from run 24. Paths
+that touch the SRAM macros rest on their typical-only views and are
+estimates.
 
 Release 1.1 keeps the RTL (frozen at a3cd817), the outline, the floorplan,
 the port budgets and the locked limits of release 1.0.1, and changes the
@@ -64,34 +111,36 @@ Against run 10 (release 1.0.1): hold buffers 5,747 to 1,023, instances
 insertion at SS 339.6 to 331.5 ps. `runs/19_release.rst` has the tables by
 class, group and domain.
 
-**Release 1.0.1** (commit 2b2411c, run 10, `runs/10_release.rst`) and
-**release 1.0** (commit 51e767b, run 09, `runs/09_release.rst`) stay
-reproducible from their commits.
+**Release 1.1** (commit 97d6dcc, run 19, `runs/19_release.rst`, rebuilt
+by `make eco-base` as release 1.2's start), **release 1.0.1** (commit
+2b2411c, run 10, `runs/10_release.rst`) and **release 1.0** (commit
+51e767b, run 09, `runs/09_release.rst`) stay reproducible from their
+commits.
 
-| Target | Limit | Measured (run 19) | Source | Met |
+| Target | Limit | Measured (run 24, release 1.2) | Source | Met |
 | --- | --- | --- | --- | --- |
-| Setup, func, SS / TT / FF | >= 0 ps (release 1.1: >= +10 at SS) | +37.2 / +184.7 / +255.5 ps | signoff slack | yes |
-| Hold, func, SS / TT / FF | >= 0 ps | +23.2 / +13.0 / +3.8 ps | signoff slack | yes |
-| Setup, shift | >= 0 ps | +4,647 ps at SS | signoff slack | yes |
-| Hold, shift, SS / TT / FF | >= 0 ps | +21.8 / +11.5 / +3.8 ps | signoff slack | yes |
-| Clock skew per domain, func, SS | <= 80 ps | core 61.8, axil 5.6, rx 23.5 to 29.1 ps | scripts/check_clocks.py | yes |
-| Clock skew, shift, SS / FF | <= 80 ps (release 1.1: <= 70 at SS) | 66.4 / 41.0 ps | scripts/check_clocks.py | yes |
-| Insertion, core_clk / rx_clkN, SS | <= 350 ps (release 1.1: core <= 340) | 331.5 / 96.2 to 97.6 ps | scripts/check_clocks.py | yes |
-| Insertion, axil_clk, SS | <= 420 ps | 327.7 ps | scripts/check_clocks.py | yes |
+| Setup, func, SS / TT / FF | >= 0 ps (releases 1.1 and 1.2: >= +10 at SS) | +37.2 / +184.5 / +255.5 ps | signoff slack | yes |
+| Hold, func, SS / TT / FF | >= 0 ps | +23.4 / +13.0 / +3.8 ps | signoff slack | yes |
+| Setup, shift | >= 0 ps | +4,648 ps at SS | signoff slack | yes |
+| Hold, shift, SS / TT / FF | >= 0 ps | +22.7 / +12.6 / +3.8 ps | signoff slack | yes |
+| Clock skew per domain, func, SS | <= 80 ps | core 61.9, axil 5.5, rx 23.5 to 29.1 ps | scripts/check_clocks.py | yes |
+| Clock skew, shift, SS / FF | <= 80 ps (release 1.1: <= 70 at SS) | 66.0 / 40.7 ps | scripts/check_clocks.py | yes |
+| Insertion, core_clk / rx_clkN, SS | <= 350 ps (release 1.1: core <= 340) | 331.7 / 96.2 to 97.6 ps | scripts/check_clocks.py | yes |
+| Insertion, axil_clk, SS | <= 420 ps | 326.0 ps | scripts/check_clocks.py | yes |
 | Clock-pin slew, TT | <= 60 ps | 34.1 ps | signoff clocks | yes |
-| Clock-path slew, every tree pin, SS / TT / FF | <= 60 ps | 47.5 / 40.3 / 41.0 ps | scripts/check_clock_slew.py | yes |
-| Slew, every net | <= 320 ps | 291.6 ps worst (SS) | signoff electrical | yes |
-| Gray bus bit-to-bit skew | <= 200 ps | 89.5 ps worst | scripts/check_gray.py | yes |
+| Clock-path slew, every tree pin, SS / TT / FF | <= 60 ps | 47.5 / 40.8 / 41.4 ps | scripts/check_clock_slew.py | yes |
+| Slew, every net | <= 320 ps | 291.7 ps worst (SS) | signoff electrical | yes |
+| Gray bus bit-to-bit skew | <= 200 ps | 89.7 ps worst | scripts/check_gray.py | yes |
 | Gray bus delay | <= 800 ps | 296.3 ps worst | scripts/check_gray.py | yes |
-| SLVT share of cells | <= 35% | 2.6% | scripts/check_cells.py | yes |
+| SLVT share of cells | <= 35% | 2.7% | scripts/check_cells.py | yes |
 | Latency, west pin to last byte | <= 380 cycles | 369 cycles | bench latency run | yes |
 | Decoded throughput | >= 79.9 Gbit/s | 80.0 Gbit/s | bench workload run | yes |
 | Static IR drop per rail | <= 2% | 1.91% VDD, 1.69% VSS (estimate: typical-only SRAM views) | signoff ir | yes |
 | DRC, LVS, routing | clean | clean, 0 router violations | signoff drc, lvs, routing | yes |
 | Die area | <= 27,516 um2 | 27,516 um2 | signoff goals | yes |
 | Hold buffers (release 1.1) | <= 2,000 | 1,023 | scripts/check_cells.py | yes |
-| Instances | about 50,000 (release 1.1: <= 60,000) | 58,724 (56,691 at synthesis) | scripts/check_cells.py | yes |
-| Power, workload run | report (release 1.1: <= 96.8 mW) | 95.8 mW (79.8 mW macros, 6.2 mW clock) | signoff power | yes |
+| Instances | about 50,000 (releases 1.1 and 1.2: <= 60,000) | 59,613 with 594 spares, 59,019 without (56,519 at synthesis of the revised RTL) | scripts/check_cells.py | yes |
+| Power, workload run | report (release 1.1: <= 96.8 mW, 1.2: <= 96.1 mW) | 95.85 mW (79.8 mW macros, 6.2 mW clock) | signoff power | yes |
 
 Release 1.1's own targets, against run 10:
 
@@ -115,6 +164,31 @@ Release 1.1's own targets, against run 10:
 ## Open items
 
 `signoff/pending` is empty. What remains open or weak:
+
+- Release 1.2: the frozen table excepts the 54 spare flops as well as the
+  swept gates, since sign-off's clock tree item counts every added flop as
+  a new sink, although their clock pins are tied low and on no tree.
+- Release 1.2: 69 scrambler state registers of lanes 0 to 2 were patched
+  although their function did not change. The resynthesis restructured
+  their cones, and the equivalence proof left the release's cones against
+  the new netlist's undecided (run 20, and a trial with nine of them
+  copied). Lane 3's cones are release 1.1's and were proved.
+- Release 1.2: the detailed router rerouted 312 nets outside the patch to
+  make room for it, and the clock root nets' double-spacing rule is taken
+  off for the router's session, because a new session read their existing
+  routes as 761 spacing violations (`doc/eco.rst` section 3).
+- The routed repair round of the ECO writes its database only when it
+  changed a cell. Had it changed one, the written database would carry the
+  wires as extraction ordered them, without their patches, which failed
+  routing, DRC and LVS in run 20. No session of run 24 changed a cell.
+- The bench's case of a rejection and an abandonment counted in one cycle
+  (backpressure run) runs lane 2's clock about 6% off its rate for up to
+  100 cycles to set the lag, well outside the PHY's 300 ppm, and the band
+  in which it accepts either count leaves about 1.2 ns of lag at seed 1.
+- `scripts/check_floorplan.py` reads routed wires through
+  `odb.dbWireShapeItr`, which this OpenROAD's Python does not provide. CI
+  runs it on the placed database, which has no wires, so that branch has
+  never run.
 
 - Three paths from `u_regs.clear_request_q[1]`, `[3]` and `[5]` (axil_clk)
   into core_clk keep one `HB4xp67` each, against release 1.1's target of
