@@ -676,7 +676,7 @@ The findings are listed in the following table.
        checks, run on the spare trial database (release 1.1 with the 594
        spares), passed every item (clock, endpoints, registers), so no
        clock or entry was added.
-     - ``signoff --only constrained,structure`` on the spare trial; run 21
+     - ``signoff --only constrained,structure`` on the spare trial; trial 24a
    * - E2
      - In release 1.1 the only load of the ``axil_arvalid`` port is the
        hold buffer ``hold6904`` (``HB4xp67``). ``input_side_net`` looks
@@ -692,7 +692,7 @@ The findings are listed in the following table.
        read. Fail the patch when a port net would gain any load that is
        not a buffer. Made so in ``flow/eco_patch.py``, which follows single
        loads through BUF and HB cells and fails on a port without one.
-     - Patch of runs 20 and 21
+     - Patch of run 20 and trial 24a
    * - E3
      - Run 11 stopped a routed ECO stage because ``detailed_route``, in a
        session of its own on the routed database, went to 603,048 and then
@@ -713,7 +713,7 @@ The findings are listed in the following table.
        off for the router session and put back after it, and fallback
        passes reroute the nets that violations name and then every net
        along its guides.
-     - Runs 20 and 21
+     - Run 20 and trial 24a
    * - E4
      - The patch removes all 79,867 start fillers and the fill stage places
        new ones. The ``[frozen]`` table keeps ``placement`` (no start cell
@@ -728,7 +728,7 @@ The findings are listed in the following table.
        trial's placed database, which has no fillers at all, failed
        placement on the 127 swept gates only, so the check leaves filler
        cells out.
-     - Trial ``frozen`` run; run 21
+     - Trial ``frozen`` run; trial 24a
    * - E5
      - The base rebuild has never been compared with the sums. The trial
        took ``ECO_BASE_TARGET`` as a link to run 19's results. The release
@@ -741,8 +741,13 @@ The findings are listed in the following table.
        hours) and check the sums. If they differ, compare the rebuild with
        run 19 by content (cells, places, nets and wires) and record both
        results. The base was rebuilt in a folder of its own from 97d6dcc
-       (82 minutes): ``6_final.def: OK``, ``6_final.v: OK``.
-     - Base rebuild of run 20; run 21
+       (82 minutes): ``6_final.def: OK``, ``6_final.v: OK``. Run 24's
+       rebuild then left run 19's path at the tree stage, where release
+       1.1's ``clock_flatten_tree`` orders the pins of the lane head nets
+       by object handle, so the case stands: a rebuild matches only when
+       that order repeats. Release 1.1's flow cannot change, and release
+       1.2 has no clean run.
+     - Base rebuild of run 20; run 24 (open)
    * - E6
      - The requirements keep the frozen design's RTL and scripts as they
        are and put an ECO's RTL change in a patch under ``eco/`` that make
@@ -778,7 +783,7 @@ The findings are listed in the following table.
        held, so a hold buffer can still go on a touched boundary net. The
        repair sessions report the slack through the patch, and sign-off
        judges every endpoint.
-     - Run 21 slack
+     - Trial 24a slack
    * - E8
      - ``check-frozen-table`` has no bad case, against the rule that every
        own check is seen to fail once. A table that lists one swept gate

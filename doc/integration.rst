@@ -38,8 +38,8 @@ synchronizers take every crossing.
 -----------------------------
 
 The mean clock arrival at the registers, from each clock pin, is given in
-the following table for the router's balancing (sign-off figures of run 24,
-the release 1.2 run, commit 638e8b0). The port budgets of
+the following table for the router's balancing (sign-off figures of trial 24a,
+the release 1.2 ECO of commit 638e8b0). The port budgets of
 ``doc/interface.rst`` count from these mean arrivals. Against release 1.1
 (run 19) the core_clk and scan_clk means rose by 0.2 ps and the axil_clk
 mean fell by 0.9 to 1.6 ps, and the lane clocks moved by 0.1 ps at most.

@@ -252,6 +252,24 @@ from the stage named. Area is standard-cell area without tap and fill cells.
      - n/a
      - n/a
      - n/a
+   * - 24
+     - 638e8b0
+     - Clean run of release 1.2, killed for memory in the start's rebuild (detailed routing), which had left run 19's path at the tree stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 24a
+     - 638e8b0
+     - ECO stages on run 19's database, full sign-off (SIGNOFF PASS, 30 passed), every own check, --record, --release and make handoff
+     - +37.2 (sign-off)
+     - 0 (sign-off)
+     - +3.8 func, +3.8 shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,609 (sign-off)
 
 2. Records
 ==========
@@ -275,3 +293,4 @@ Each run that decided something has a short record.
 * ``16_candidate.rst``: the kit's hold buffer cells in the hold sessions, 1,023 hold buffers (140 on lane inputs), shift skew 66.4 ps, every sign-off check but the record passed, func setup at SS +7.2 ps
 * ``19_release.rst``: release 1.1, with runs 16 and 18 that led to it, before-and-after tables by class, group and domain against run 10, SIGNOFF PASS, with ``19_worst_paths.txt`` and ``19_handoff.txt``
 * ``20_candidate.rst``: the first ECO run of release 1.2, the start rebuilt to run 19's sums, SIGNOFF FAIL on the spare flops in the frozen table, on wires ordered by extraction, on a bench replay in the deskew run and on undecided scrambler cones, with the fixes
+* ``24_candidate.rst``: run 24, the clean run of release 1.2 that did not reach the ECO, and trial 24a, the ECO on run 19's database with SIGNOFF PASS, its ECO figures, timing, clocks and power against run 19, with ``24_worst_paths.txt``, ``24_handoff.txt`` and the layout picture with the patch and the spares marked

@@ -12,6 +12,9 @@ the router.
 
 ![Layout of dpin](runs/dpin_layout.png)
 
+The picture is the release 1.2 layout of trial 24a (M3 to M7), with the
+ECO's cells in red and the spare clusters in green.
+
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst) and the integration notes are
@@ -20,17 +23,24 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Status
 
-**Release 1.2** applies to commit 638e8b0 and is run 24. It makes revision
-2 of the register interface (ID 0x4450_4E02, abandoned pairs counted in
-PAIRS_DROPPED) as a functional ECO on release 1.1's routed layout
-(`doc/eco.rst`, `flow/eco.mk`). `make signoff` on a clean checkout of that
-commit with an empty build folder ({RUN24_WINDOW} UTC on 2026-12-25,
-recorded in `runs/24_release.rst`) rebuilt release 1.1 from commit 97d6dcc
-to run 19's DEF and netlist sums, patched it and ended with
+**Release 1.2** is commit 638e8b0. It makes revision 2 of the register
+interface (ID 0x4450_4E02, abandoned pairs counted in PAIRS_DROPPED) as a
+functional ECO on release 1.1's routed layout (`doc/eco.rst`,
+`flow/eco.mk`). It is **not signed off by a clean run**. Run 24, `make
+signoff` on a clean clone of 638e8b0, did not reach the ECO: its rebuild of
+release 1.1 was killed for memory in detailed routing, and had already
+left run 19's path at the tree stage, where release 1.1's
+`flow/clock_tree.tcl` orders the pins of the four lane head nets by object
+handle (`runs/24_candidate.rst`). Trial 24a ran the ECO stages of 638e8b0
+on run 19's own routed database, which carries the DEF and netlist sums
+that the start stage checks, and ended with
 
-    {VERDICT}
+    SIGNOFF PASS dpin: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-{OWNCHECKS}
+with every own check passed (clocks, Gray buses, cells, clock-path slew,
+spares, frozen table, four-state simulation, scan shift simulation).
+`signoff run --record` (SIGNOFF PASS, 29 passed, record not applicable) and `signoff run --release` (SIGNOFF PASS, 30 passed) passed on the same database. `make handoff` built every view from its database and read each
+back. The figures of release 1.2 below are trial 24a's.
 
 The patch copied the next-state cones of 103 registers from the
 resynthesised RTL (counter 2, read data bits 1:0, and the scrambler state of
@@ -41,7 +51,7 @@ release 1.1, as sign-off's frozen check found. 594 spare cells in 54
 clusters are placed for the next metal-only change, every register within
 16.8 um of one. The targets of the ECO are given below.
 
-| Target of release 1.2 | Limit | Run 24 | Met |
+| Target of release 1.2 | Limit | Trial 24a | Met |
 | --- | --- | --- | --- |
 | Start cells moved; clock-tree cells, places and sinks changed | none | none (frozen: placement and clock_tree pass) | yes |
 | Ports, pins, pin order, outline | unchanged | unchanged (frozen) | yes |
@@ -78,7 +88,7 @@ four-state simulation, scan shift simulation), with `signoff/pending`
 empty. `signoff run --record` and `signoff run --release` on the same
 database passed, and `make handoff` built every view, read each back and
 timed the hand-off SDC equal to sign-off. The table of release 1.1's own
-targets below comes from that run, and the main table from run 24. Paths
+targets below comes from that run, and the main table from trial 24a. Paths
 that touch the SRAM macros rest on their typical-only views and are
 estimates.
 
@@ -117,7 +127,7 @@ by `make eco-base` as release 1.2's start), **release 1.0.1** (commit
 51e767b, run 09, `runs/09_release.rst`) stay reproducible from their
 commits.
 
-| Target | Limit | Measured (run 24, release 1.2) | Source | Met |
+| Target | Limit | Measured (trial 24a, release 1.2) | Source | Met |
 | --- | --- | --- | --- | --- |
 | Setup, func, SS / TT / FF | >= 0 ps (releases 1.1 and 1.2: >= +10 at SS) | +37.2 / +184.5 / +255.5 ps | signoff slack | yes |
 | Hold, func, SS / TT / FF | >= 0 ps | +23.4 / +13.0 / +3.8 ps | signoff slack | yes |
@@ -165,6 +175,14 @@ Release 1.1's own targets, against run 10:
 
 `signoff/pending` is empty. What remains open or weak:
 
+- Release 1.2 has no clean sign-off run (see Status). A rebuild of release
+  1.1 matches run 19 only when the object-handle order in its
+  `flow/clock_tree.tcl` repeats (`lsort -unique` on handles in
+  `clock_flatten_tree`, and the same pattern in `flow/scan.tcl`): three of
+  four rebuilds matched, run 24's did not. The current flow keeps that code
+  too, so `make final` on the current RTL can vary in the same way. Sorting
+  by name would fix it for later releases, and has not been tried.
+
 - Release 1.2: the frozen table excepts the 54 spare flops as well as the
   swept gates, since sign-off's clock tree item counts every added flop as
   a new sink, although their clock pins are tied low and on no tree.
@@ -180,7 +198,7 @@ Release 1.1's own targets, against run 10:
 - The routed repair round of the ECO writes its database only when it
   changed a cell. Had it changed one, the written database would carry the
   wires as extraction ordered them, without their patches, which failed
-  routing, DRC and LVS in run 20. No session of run 24 changed a cell.
+  routing, DRC and LVS in run 20. No session of trial 24a changed a cell.
 - The bench's case of a rejection and an abandonment counted in one cycle
   (backpressure run) runs lane 2's clock about 6% off its rate for up to
   100 cycles to set the lag, well outside the PHY's 300 ppm, and the band
@@ -266,7 +284,12 @@ KLayout, and Python 3 with pytest and docutils (Debian's `python3-pytest` and
 | `make signoff` | `make eco-layout`, then `signoff run` and the project's own checks on the ECO database |
 | `make handoff` | From the ECO database: GDS, netlist with chain description, plain SDC and Liberty by mode at SS and FF, SPEF, LEF and the Gray bus report in `build/handoff/`, each read back, the SDC timed against sign-off and every signal port checked for an arc |
 
-The sign-off figures of run 18 are recorded in `runs/signoff.csv` (written by `signoff run --record` on run 18's database), and run 19 gave the same figures. CI (`.ci/run`) passed on a clean clone of commit 97d6dcc with an empty HOME in about 13 minutes, alongside run 19. `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
+The figures in this README and in `doc/` name the run that made them; the
+release 1.2 figures come from trial 24a of commit 638e8b0, and the
+documents that report them were committed after it. `runs/signoff.csv`
+holds the figures that `signoff run --record` wrote on trial 24a's
+database. CI (`.ci/run`) passed on a clean clone of commit 5bfa148 with an
+empty HOME in about 14 minutes; the later commits change documents, records and `runs/signoff.csv` only. `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
 is 4 (doc/spec.rst, section 10.4). Trial variants of the flow (c, e, p and x
 in `runs/04_clock_structure.rst`) ran by hand on copies of a placed or
 routed database and are not part of the Makefile.
