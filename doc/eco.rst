@@ -47,7 +47,11 @@ adds 818 cells and sweeps 523.
 The start is release 1.1's routed database, rebuilt by release 1.1's own
 flow from commit 97d6dcc at 8 threads in ``build/base``. The stage checks
 the rebuilt ``6_final.def`` and ``6_final.v`` against run 19's SHA-256 sums
-(``flow/eco_base.sha256``) and stops on a mismatch. The released layout is
+(``flow/eco_base.sha256``). Release 1.1's tree stage orders the pins of the
+four lane head nets by object handle, so a rebuild can leave run 19's path
+there, as run 24's did. A rebuild that misses the sums is therefore thrown
+away and built again, and the stage stops after three misses. The retry
+has not yet run. The released layout is
 never rebuilt from the revised RTL, while the plain flow (``make place`` in
 CI, ``make final``) runs the revised RTL from synthesis.
 

@@ -44,13 +44,19 @@ ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 eco-base:
 	$(ECO_STEP) $(BASE_STAMP) flow/eco_base.sha256 -- $(ECO_MAKE) do-eco-base BASE_COMMIT=$(BASE_COMMIT)
 
+# Release 1.1's tree stage orders the pins of the lane head nets by object
+# handle, so a rebuild can leave run 19's path there (run 24). A rebuild
+# that misses the sums is thrown away and built again, three times at most.
 do-eco-base:
-	rm -rf $(BASE_WORK)
-	mkdir -p $(BASE_WORK)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_WORK)
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u FLOW_VARIANT -u FLOW_WORK \
-	    $(MAKE) -C $(BASE_WORK) final
-	cd $(BASE_RESULTS) && sha256sum -c $(CURDIR)/flow/eco_base.sha256
+	for attempt in 1 2 3; do \
+	    rm -rf $(BASE_WORK) && mkdir -p $(BASE_WORK) || exit 1; \
+	    git archive $(BASE_COMMIT) | tar -x -C $(BASE_WORK) || exit 1; \
+	    env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u FLOW_VARIANT -u FLOW_WORK \
+	        $(MAKE) -C $(BASE_WORK) final || exit 1; \
+	    if (cd $(BASE_RESULTS) && sha256sum -c $(CURDIR)/flow/eco_base.sha256); then exit 0; fi; \
+	    echo "eco base: rebuild $$attempt missed run 19's sums"; \
+	done; \
+	exit 1
 
 # -----------------------------------------------------------------------------
 # Resynthesis of the revised RTL with the release's settings
