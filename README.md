@@ -53,6 +53,7 @@ clusters are placed for the next metal-only change, every register within
 
 | Target of release 1.2 | Limit | Trial 24a | Met |
 | --- | --- | --- | --- |
+| `make signoff` on a clean checkout ends SIGNOFF PASS | required | run 24 did not reach the ECO; trial 24a SIGNOFF PASS on run 19's database | no |
 | Start cells moved; clock-tree cells, places and sinks changed | none | none (frozen: placement and clock_tree pass) | yes |
 | Ports, pins, pin order, outline | unchanged | unchanged (frozen) | yes |
 | Cells added, spares not counted | <= 1,000 | 818 | yes |
@@ -181,7 +182,12 @@ Release 1.1's own targets, against run 10:
   `clock_flatten_tree`, and the same pattern in `flow/scan.tcl`): three of
   four rebuilds matched, run 24's did not. The current flow keeps that code
   too, so `make final` on the current RTL can vary in the same way. Sorting
-  by name would fix it for later releases, and has not been tried.
+  by name would fix it for later releases, and has not been tried. Since
+  commit ae13bcd the start stage throws away a rebuild that misses run 19's
+  sums and builds again, three times at most; that retry has not yet run.
+- Run 24 was killed for memory because two sign-off runs of trial 24a ran
+  beside its detailed routing (21.7 GB). A release run needs the machine's
+  memory to itself in its routing stages.
 
 - Release 1.2: the frozen table excepts the 54 spare flops as well as the
   swept gates, since sign-off's clock tree item counts every added flop as
@@ -288,8 +294,8 @@ The figures in this README and in `doc/` name the run that made them; the
 release 1.2 figures come from trial 24a of commit 638e8b0, and the
 documents that report them were committed after it. `runs/signoff.csv`
 holds the figures that `signoff run --record` wrote on trial 24a's
-database. CI (`.ci/run`) passed on a clean clone of commit 5bfa148 with an
-empty HOME in about 14 minutes; the later commits change documents, records and `runs/signoff.csv` only. `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
+database. CI (`.ci/run`) passed on a clean clone of commit ae13bcd with an
+empty HOME in about 12 minutes; the later commits change documents only. `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
 is 4 (doc/spec.rst, section 10.4). Trial variants of the flow (c, e, p and x
 in `runs/04_clock_structure.rst`) ran by hand on copies of a placed or
 routed database and are not part of the Makefile.
