@@ -15,6 +15,18 @@ proc clock_is_gate {master} {
 }
 
 # Clock pins of every macro, by the Liberty clock attribute
+# Instances without repeats, in the order of their names. Object handles
+# carry memory addresses, so a list sorted on the handles themselves can
+# change order from one run to the next, and with it the order in which
+# pins are moved onto a net.
+proc clock_by_name {insts} {
+    set keyed {}
+    foreach inst [lsort -unique $insts] {
+        lappend keyed [list [$inst getName] $inst]
+    }
+    lmap item [lsort -index 0 $keyed] {lindex $item 1}
+}
+
 proc clock_macro_pins {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -1043,8 +1055,8 @@ proc clock_flatten_tree {root head_cell leaf_cell gate_cell stem} {
             }
         }
     }
-    set leaves [lsort -unique $leaves]
-    set gates [lsort -unique $gates]
+    set leaves [clock_by_name $leaves]
+    set gates [clock_by_name $gates]
 
     # Registers behind each gate go onto the gate's own output.
     set gated {}
@@ -1165,7 +1177,7 @@ proc clock_swap_to_slvt {register} {
             }
         }
     }
-    foreach inst [lsort -unique $cells] {
+    foreach inst [clock_by_name $cells] {
         set name [[$inst getMaster] getName]
         if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> stem]} continue
         set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]

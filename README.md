@@ -179,10 +179,13 @@ Release 1.1's own targets, against run 10:
 - Release 1.2 has no clean sign-off run (see Status). A rebuild of release
   1.1 matches run 19 only when the object-handle order in its
   `flow/clock_tree.tcl` repeats (`lsort -unique` on handles in
-  `clock_flatten_tree`, and the same pattern in `flow/scan.tcl`): three of
-  four rebuilds matched, run 24's did not. The current flow keeps that code
-  too, so `make final` on the current RTL can vary in the same way. Sorting
-  by name would fix it for later releases, and has not been tried. Since
+  `clock_flatten_tree`): three of four rebuilds matched, run 24's did not.
+  The current flow's `clock_flatten_tree` now orders those instances by
+  name (`clock_by_name`). Its tree stage ran once on the revised RTL at 4
+  threads and put each lane head net's leaves in name order; the current
+  flow has not been run past the tree stage with it, and no two runs of it
+  have been compared. The `lsort -unique` in `flow/scan.tcl` only counts a
+  first stage's sinks, so its order is not used. Since
   commit ae13bcd the start stage throws away a rebuild that misses run 19's
   sums and builds again, three times at most; that retry has not yet run.
 - Run 24 was killed for memory because two sign-off runs of trial 24a ran
