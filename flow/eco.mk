@@ -26,14 +26,6 @@ ECO_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                FLOW_VARIANT=$(ECO_VARIANT) \
                DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# The release's own make builds it, with nothing of this checkout's make
-# settings in its environment. Its DEF and netlist must match run 19's.
-BASE_BUILD = rm -rf $(BASE_WORK)/build && mkdir -p $(BASE_WORK) && \
-             git archive $(BASE_COMMIT) | tar -x -C $(BASE_WORK) && \
-             env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u FLOW_VARIANT -u FLOW_WORK \
-                 $(MAKE) -C $(BASE_WORK) final && \
-             (cd $(BASE_RESULTS) && sha256sum -c $(CURDIR)/flow/eco_base.sha256)
-
 # Each stage runs through eco_step.sh, which redoes it only when the content
 # of its inputs, this file among them, has changed.
 ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -42,16 +34,25 @@ ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 .PHONY: do-eco-base do-eco-synth do-eco-patch do-eco-repair do-eco-route do-eco-reroute do-eco-fill do-eco-final
 
 eco-base:
-	$(ECO_STEP) $(BASE_STAMP) flow/eco_base.sha256 -- $(ECO_MAKE) do-eco-base BASE_COMMIT=$(BASE_COMMIT)
+	$(ECO_STEP) $(BASE_STAMP) flow/eco_base.sha256 -- $(ECO_MAKE) do-eco-base
 
+# The release's own make builds it, with nothing of this checkout's make
+# settings in its environment, and its DEF and netlist must match run 19's.
 # Release 1.1's tree stage orders the pins of the lane head nets by object
-# handle, so a rebuild can leave run 19's path there (run 24). A rebuild
-# that misses the sums is thrown away and built again, three times at most.
+# handle. SWIG writes a handle's address low byte first, so the order
+# follows where the heap puts those cells, and that moves with the
+# environment's contents. From run 19's placed database the tree stage
+# gave run 19's database in four runs without BASE_COMMIT in the
+# environment, and another one with it; run 25's third rebuild, which
+# exported it as a make variable, placed identically to run 19 and then
+# left it at the tree stage. BASE_COMMIT is therefore not passed on. A rebuild
+# that misses the sums is still thrown away and built again, three times
+# at most.
 do-eco-base:
 	for attempt in 1 2 3; do \
 	    rm -rf $(BASE_WORK) && mkdir -p $(BASE_WORK) || exit 1; \
 	    git archive $(BASE_COMMIT) | tar -x -C $(BASE_WORK) || exit 1; \
-	    env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u FLOW_VARIANT -u FLOW_WORK \
+	    env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u FLOW_VARIANT -u FLOW_WORK -u BASE_COMMIT \
 	        $(MAKE) -C $(BASE_WORK) final || exit 1; \
 	    if (cd $(BASE_RESULTS) && sha256sum -c $(CURDIR)/flow/eco_base.sha256); then exit 0; fi; \
 	    echo "eco base: rebuild $$attempt missed run 19's sums"; \
