@@ -744,10 +744,18 @@ The findings are listed in the following table.
        (82 minutes): ``6_final.def: OK``, ``6_final.v: OK``. Run 24's
        rebuild then left run 19's path at the tree stage, where release
        1.1's ``clock_flatten_tree`` orders the pins of the lane head nets
-       by object handle, so the case stands: a rebuild matches only when
-       that order repeats. Release 1.1's flow cannot change, and release
-       1.2 has no clean run.
-     - Base rebuild of run 20; run 24 (open)
+       by object handle, so the case stood: a rebuild matched only when
+       that order repeated. Run 25's three rebuilds missed too. A handle is
+       the address written low byte first, so the order follows the heap,
+       and the heap the environment: from run 19's placed database the
+       tree stage gave run 19's database in four runs without
+       ``BASE_COMMIT`` in the environment and another with it, and the
+       start stage had exported it to release 1.1's make since run 20.
+       Commit 7640854 stopped that; run 26's first rebuild matched
+       (``6_final.def: OK``, ``6_final.v: OK``, 74 minutes). The order
+       still depends on the caller's environment, which the stage does not
+       fix.
+     - Base rebuild of run 20; runs 24, 25 and 26
    * - E6
      - The requirements keep the frozen design's RTL and scripts as they
        are and put an ECO's RTL change in a patch under ``eco/`` that make

@@ -48,10 +48,15 @@ The start is release 1.1's routed database, rebuilt by release 1.1's own
 flow from commit 97d6dcc at 8 threads in ``build/base``. The stage checks
 the rebuilt ``6_final.def`` and ``6_final.v`` against run 19's SHA-256 sums
 (``flow/eco_base.sha256``). Release 1.1's tree stage orders the pins of the
-four lane head nets by object handle, so a rebuild can leave run 19's path
-there, as run 24's did. A rebuild that misses the sums is therefore thrown
-away and built again, and the stage stops after three misses. The retry
-has not yet run. The released layout is
+four lane head nets by object handle. A handle is the object's address
+written low byte first, so the order follows the heap's layout, which
+follows the process's environment: the tree stage run from run 19's placed
+database gave run 19's database whenever the environment lacked
+``BASE_COMMIT``, and another one with it (``runs/25_candidate.rst``).
+Runs 24 and 25 passed ``BASE_COMMIT`` to the sub-make, which exported it,
+and missed the sums; the stage now neither passes nor exports it. A
+rebuild that misses the sums is still thrown away and built again, and the
+stage stops after three misses. The released layout is
 never rebuilt from the revised RTL, while the plain flow (``make place`` in
 CI, ``make final``) runs the revised RTL from synthesis.
 

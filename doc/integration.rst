@@ -38,8 +38,8 @@ synchronizers take every crossing.
 -----------------------------
 
 The mean clock arrival at the registers, from each clock pin, is given in
-the following table for the router's balancing (sign-off figures of trial 24a,
-the release 1.2 ECO of commit 638e8b0). The port budgets of
+the following table for the router's balancing (sign-off figures of run 26,
+release 1.2, whose layout is byte for byte that of trial 24a). The port budgets of
 ``doc/interface.rst`` count from these mean arrivals. Against release 1.1
 (run 19) the core_clk and scan_clk means rose by 0.2 ps and the axil_clk
 mean fell by 0.9 to 1.6 ps, and the lane clocks moved by 0.1 ps at most.
@@ -335,8 +335,9 @@ Release 1.2 changes the ID register and the PAIRS_DROPPED rule
 (``doc/interface.rst`` section 6.2) and is made as an ECO on the routed
 release 1.1 layout, so an instance of release 1.1 in the router's floorplan
 takes release 1.2 in the same place with no change to its surroundings.
-The hand-off views of trial 24a, built by ``make handoff`` from the release
-1.2 database, compare with those of run 19 as listed below.
+The hand-off views of run 26, built by ``make handoff`` from the release
+1.2 database (LEF, netlist, chains, SDC and Liberty byte for byte those of
+trial 24a), compare with those of run 19 as listed below.
 
 =====================  =============================================================
 View                   Against release 1.1

@@ -270,6 +270,24 @@ from the stage named. Area is standard-cell area without tap and fill cells.
      - 0
      - 0 (sign-off)
      - 8,609 (sign-off)
+   * - 25
+     - 964f159
+     - Clean run of release 1.2, start rebuilt three times without run 19's sums (the third left run 19's path at the tree stage, and was stopped in global routing)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 26
+     - 7640854
+     - Release 1.2: GDS from a clean checkout (start rebuilt to run 19's sums at the first attempt), full sign-off (SIGNOFF PASS, 30 passed, on the second invocation of make signoff after the first sign-off run was killed for memory), every own check, --record, --release and make handoff PASS
+     - +37.2 (sign-off)
+     - 0 (sign-off)
+     - +3.8 func, +3.8 shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,609 (sign-off)
 
 2. Records
 ==========
@@ -294,3 +312,5 @@ Each run that decided something has a short record.
 * ``19_release.rst``: release 1.1, with runs 16 and 18 that led to it, before-and-after tables by class, group and domain against run 10, SIGNOFF PASS, with ``19_worst_paths.txt`` and ``19_handoff.txt``
 * ``20_candidate.rst``: the first ECO run of release 1.2, the start rebuilt to run 19's sums, SIGNOFF FAIL on the spare flops in the frozen table, on wires ordered by extraction, on a bench replay in the deskew run and on undecided scrambler cones, with the fixes
 * ``24_candidate.rst``: run 24, the clean run of release 1.2 that did not reach the ECO, and trial 24a, the ECO on run 19's database with SIGNOFF PASS, its ECO figures, timing, clocks and power against run 19, with ``24_worst_paths.txt``, ``24_handoff.txt`` and the layout picture with the patch and the spares marked
+* ``25_candidate.rst``: run 25, whose start rebuild missed run 19's sums three times; the cause (handle order of release 1.1's lane head nets follows the heap, and the heap the environment, which carried BASE_COMMIT), tree-stage runs from run 19's placement, and the fix
+* ``26_release.rst``: release 1.2, run 26, SIGNOFF PASS with every own check, --record, --release and make handoff; the start matched run 19 at the first rebuild; the ECO layout byte for byte trial 24a's; ECO figures, timing, clocks and power against run 19, with ``26_worst_paths.txt``, ``26_handoff.txt`` and the layout picture

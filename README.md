@@ -12,7 +12,7 @@ the router.
 
 ![Layout of dpin](runs/dpin_layout.png)
 
-The picture is the release 1.2 layout of trial 24a (M3 to M7), with the
+The picture is the release 1.2 layout of run 26 (M3 to M7), with the
 ECO's cells in red and the spare clusters in green.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
@@ -23,24 +23,27 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Status
 
-**Release 1.2** is commit 638e8b0. It makes revision 2 of the register
-interface (ID 0x4450_4E02, abandoned pairs counted in PAIRS_DROPPED) as a
-functional ECO on release 1.1's routed layout (`doc/eco.rst`,
-`flow/eco.mk`). It is **not signed off by a clean run**. Run 24, `make
-signoff` on a clean clone of 638e8b0, did not reach the ECO: its rebuild of
-release 1.1 was killed for memory in detailed routing, and had already
-left run 19's path at the tree stage, where release 1.1's
-`flow/clock_tree.tcl` orders the pins of the four lane head nets by object
-handle (`runs/24_candidate.rst`). Trial 24a ran the ECO stages of 638e8b0
-on run 19's own routed database, which carries the DEF and netlist sums
-that the start stage checks, and ended with
+**Release 1.2** is commit 7640854, signed off by run 26
+(`runs/26_release.rst`). It makes revision 2 of the register interface (ID
+0x4450_4E02, abandoned pairs counted in PAIRS_DROPPED) as a functional ECO
+on release 1.1's routed layout (`doc/eco.rst`, `flow/eco.mk`). `make
+signoff` on a clean clone of 7640854 with an empty build folder rebuilt
+release 1.1 to run 19's sums, ran the ECO stages and ended with
 
     SIGNOFF PASS dpin: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 with every own check passed (clocks, Gray buses, cells, clock-path slew,
-spares, frozen table, four-state simulation, scan shift simulation).
-`signoff run --record` (SIGNOFF PASS, 29 passed, record not applicable) and `signoff run --release` (SIGNOFF PASS, 30 passed) passed on the same database. `make handoff` built every view from its database and read each
-back. The figures of release 1.2 below are trial 24a's.
+spares, frozen table, four-state simulation, scan shift simulation). The
+first invocation's sign-off run was killed for memory while `--record` and
+`--release` ran beside it; `make signoff` was invoked again in the same
+folder, where every stage was current by its content stamp, and that
+invocation gave the verdict above. `signoff run --record` (SIGNOFF PASS, 29
+passed, record not applicable) and `signoff run --release` (SIGNOFF PASS,
+30 passed) passed on run 26, and `make handoff` built every view from its
+database. Run 26's ECO layout (`6_final.def`, `6_final.v`) is byte for byte
+that of trial 24a (`runs/24_candidate.rst`), the same ECO stages on run
+19's own database. The figures of release 1.2 below are run 26's. Commits
+after 7640854 change only documents and records.
 
 The patch copied the next-state cones of 103 registers from the
 resynthesised RTL (counter 2, read data bits 1:0, and the scrambler state of
@@ -51,9 +54,10 @@ release 1.1, as sign-off's frozen check found. 594 spare cells in 54
 clusters are placed for the next metal-only change, every register within
 16.8 um of one. The targets of the ECO are given below.
 
-| Target of release 1.2 | Limit | Trial 24a | Met |
+| Target of release 1.2 | Limit | Run 26 | Met |
 | --- | --- | --- | --- |
-| `make signoff` on a clean checkout ends SIGNOFF PASS | required | run 24 did not reach the ECO; trial 24a SIGNOFF PASS on run 19's database | no |
+| `make signoff` on a clean checkout ends SIGNOFF PASS, every own check passes | required | SIGNOFF PASS, 30 passed; own checks passed (second invocation in the same folder, see above) | yes |
+| `--record`, `--release`, `make handoff` | pass | PASS, PASS, check_handoff PASS (hand-off SDC within 0.001 ps of sign-off, both modes, SS and FF) | yes |
 | Start cells moved; clock-tree cells, places and sinks changed | none | none (frozen: placement and clock_tree pass) | yes |
 | Ports, pins, pin order, outline | unchanged | unchanged (frozen) | yes |
 | Cells added, spares not counted | <= 1,000 | 818 | yes |
@@ -69,7 +73,7 @@ clusters are placed for the next metal-only change, every register within
 | DRC, LVS, routing | clean | clean | yes |
 | Static IR drop | <= 2% | 1.91% VDD | yes |
 | Spares | ~1% of instances, every register within 20 um | 594 (1.01%), worst 16.8 um | yes |
-| ECO run time | recorded | 29.5 min of stages against 82 min for the full flow's rebuild | yes |
+| ECO run time | recorded | 26.8 min of stages against 74.4 min for the full flow's rebuild of release 1.1 | yes |
 
 The equivalence check proves the layout against the resynthesised netlist
 of the revised RTL, and the RTL check against the RTL; the frozen table
@@ -89,7 +93,7 @@ four-state simulation, scan shift simulation), with `signoff/pending`
 empty. `signoff run --record` and `signoff run --release` on the same
 database passed, and `make handoff` built every view, read each back and
 timed the hand-off SDC equal to sign-off. The table of release 1.1's own
-targets below comes from that run, and the main table from trial 24a. Paths
+targets below comes from that run, and the main table from run 26. Paths
 that touch the SRAM macros rest on their typical-only views and are
 estimates.
 
@@ -128,7 +132,7 @@ by `make eco-base` as release 1.2's start), **release 1.0.1** (commit
 51e767b, run 09, `runs/09_release.rst`) stay reproducible from their
 commits.
 
-| Target | Limit | Measured (trial 24a, release 1.2) | Source | Met |
+| Target | Limit | Measured (run 26, release 1.2) | Source | Met |
 | --- | --- | --- | --- | --- |
 | Setup, func, SS / TT / FF | >= 0 ps (releases 1.1 and 1.2: >= +10 at SS) | +37.2 / +184.5 / +255.5 ps | signoff slack | yes |
 | Hold, func, SS / TT / FF | >= 0 ps | +23.4 / +13.0 / +3.8 ps | signoff slack | yes |
@@ -176,21 +180,28 @@ Release 1.1's own targets, against run 10:
 
 `signoff/pending` is empty. What remains open or weak:
 
-- Release 1.2 has no clean sign-off run (see Status). A rebuild of release
-  1.1 matches run 19 only when the object-handle order in its
-  `flow/clock_tree.tcl` repeats (`lsort -unique` on handles in
-  `clock_flatten_tree`): three of four rebuilds matched, run 24's did not.
-  The current flow's `clock_flatten_tree` now orders those instances by
-  name (`clock_by_name`). Its tree stage ran once on the revised RTL at 4
-  threads and put each lane head net's leaves in name order; the current
-  flow has not been run past the tree stage with it, and no two runs of it
-  have been compared. The `lsort -unique` in `flow/scan.tcl` only counts a
-  first stage's sinks, so its order is not used. Since
-  commit ae13bcd the start stage throws away a rebuild that misses run 19's
-  sums and builds again, three times at most; that retry has not yet run.
-- Run 24 was killed for memory because two sign-off runs of trial 24a ran
-  beside its detailed routing (21.7 GB). A release run needs the machine's
-  memory to itself in its routing stages.
+- Release 1.2's start is release 1.1 rebuilt by release 1.1's flow, whose
+  `clock_flatten_tree` orders the pins of the lane head nets with `lsort
+  -unique` on object handles. A handle is the object's address written low
+  byte first, so the order follows the heap's layout, and that follows the
+  process's environment. Runs 24 and 25 (three rebuilds) missed run 19's
+  sums because the start stage exported `BASE_COMMIT` to release 1.1's
+  make; from run 19's placed database the tree stage gave run 19's
+  database in four runs without it and another with it
+  (`runs/25_candidate.rst`). Since 7640854 the stage no longer passes it,
+  and run 26's first rebuild matched. The order still depends on the
+  caller's environment, which the stage does not fix; the retry of three
+  rebuilds stays as a guard.
+- The current flow's `clock_flatten_tree` orders those instances by name
+  (`clock_by_name`, commit 3cd06eb). Its tree stage ran once on the revised
+  RTL at 4 threads and put each lane head net's leaves in name order; the
+  current flow has not been run past the tree stage with it, and no two
+  runs of it have been compared. The `lsort -unique` in `flow/scan.tcl`
+  only counts a first stage's sinks, so its order is not used.
+- A release run needs the machine's memory to itself: run 24's rebuild was
+  killed in detailed routing (21.7 GB) beside two sign-off runs, and run
+  26's first sign-off run beside `--record` and `--release` (three sign-off
+  runs at once). Run sign-off runs at most two at a time.
 
 - Release 1.2: the frozen table excepts the 54 spare flops as well as the
   swept gates, since sign-off's clock tree item counts every added flop as
@@ -207,7 +218,7 @@ Release 1.1's own targets, against run 10:
 - The routed repair round of the ECO writes its database only when it
   changed a cell. Had it changed one, the written database would carry the
   wires as extraction ordered them, without their patches, which failed
-  routing, DRC and LVS in run 20. No session of trial 24a changed a cell.
+  routing, DRC and LVS in run 20. No session of trial 24a or run 26 changed a cell.
 - The bench's case of a rejection and an abandonment counted in one cycle
   (backpressure run) runs lane 2's clock about 6% off its rate for up to
   100 cycles to set the lag, well outside the PHY's 300 ppm, and the band
@@ -294,11 +305,14 @@ KLayout, and Python 3 with pytest and docutils (Debian's `python3-pytest` and
 | `make handoff` | From the ECO database: GDS, netlist with chain description, plain SDC and Liberty by mode at SS and FF, SPEF, LEF and the Gray bus report in `build/handoff/`, each read back, the SDC timed against sign-off and every signal port checked for an arc |
 
 The figures in this README and in `doc/` name the run that made them; the
-release 1.2 figures come from trial 24a of commit 638e8b0, and the
-documents that report them were committed after it. `runs/signoff.csv`
-holds the figures that `signoff run --record` wrote on trial 24a's
-database. CI (`.ci/run`) passed on a clean clone of commit ae13bcd with an
-empty HOME in about 12 minutes; the later commits change documents only. `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
+release 1.2 figures come from run 26, `make signoff` on a clean clone of
+commit 7640854, and the documents and records that report them were
+committed after it. `runs/signoff.csv` holds the figures that `signoff run
+--record` wrote on run 26's database (byte for byte those written on trial
+24a's). CI (`.ci/run`) passed on a clean clone of commit 3cd06eb with an
+empty HOME in about 13 minutes; 7640854 changes only the start stage of
+the ECO, which CI does not run, and later commits change documents only.
+`build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
 is 4 (doc/spec.rst, section 10.4). Trial variants of the flow (c, e, p and x
 in `runs/04_clock_structure.rst`) ran by hand on copies of a placed or
 routed database and are not part of the Makefile.
