@@ -203,6 +203,11 @@ Release 1.1's own targets, against run 10:
   26's first sign-off run beside `--record` and `--release` (three sign-off
   runs at once). Run sign-off runs at most two at a time.
 
+- Sign-off's `rtl` item (RTL against the netlist) passes with the note
+  that 54 of 29,429 compare points rest on 20,000 random cycles, not a
+  proof (the first it names are bits 18 and 19 of `omega_q` in lane 0's
+  Chien unit; run 26, against 44 points in run 19). The `equiv` item against the resynthesised netlist gives
+  no such note.
 - Release 1.2: the frozen table excepts the 54 spare flops as well as the
   swept gates, since sign-off's clock tree item counts every added flop as
   a new sink, although their clock pins are tied low and on no tree.
