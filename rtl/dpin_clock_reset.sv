@@ -18,14 +18,14 @@ module dpin_clock_reset (
 );
 
     // axil clock divider
-    // The divider has no reset. It takes the fabric clock's phase from
-    // clk_div_align in every cycle, so axil_clk keeps running through every
-    // reset.
+    // No reset, so that axil_clk runs through every reset. The load is
+    // blocking, so that axil_clk rises in core_clk's simulation step and the
+    // axil registers take core values from before the shared edge.
     logic divider_q;
     logic divided_clk;
 
     always_ff @(posedge core_clk) begin
-        divider_q <= clk_div_align;
+        divider_q = clk_div_align;
     end
 
     dpin_clock_buffer u_axil_buffer (
