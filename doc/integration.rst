@@ -34,6 +34,10 @@ can take ``clk_div_align`` from one flop. The lane clocks are
 asynchronous to the core clock and to each other, and the block's own
 synchronizers take every crossing.
 
+``core_clk`` must run at its rated frequency while any lane is out of reset.
+After a stop of ``core_clk``, every lane must be reset before the stream is
+used.
+
 2.1 Insertion delays as built
 -----------------------------
 
@@ -66,7 +70,8 @@ domains that it resets are running. In practice ``core_clk``,
 ``clk_div_align`` and every lane clock must run before the resets are
 released. A lane whose PHY has no recovered clock yet must keep its
 ``rx_rst_nN`` low until its clock has run for 64 ns. The inputs may be
-released in any order.
+released in any order. A stop of ``core_clk`` is followed by a reset of
+every lane (section 2).
 
 A PHY that retrains one lane asserts that lane's reset alone. The pair in
 progress then closes on the stream with ``ts_error``. A core reset stops the

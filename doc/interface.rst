@@ -99,9 +99,9 @@ clock are both low, with the lanes paused).
 ---------------
 
 The port budgets are given in the following table. Inputs are driven by
-``BUFx4_ASAP7_75t_L``. The reset inputs are timed like the other inputs of
-their edge and are then synchronized on the block, and every path from them
-into a synchronizer is also bounded by 0.8 ns.
+``BUFx4_ASAP7_75t_L``. The reset inputs are asynchronous and have no budget
+against a clock. Each is synchronized on the block, and every path from a
+reset input to the first stage of a synchronizer is bounded by 0.8 ns.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +113,7 @@ into a synchronizer is also bounded by 0.8 ns.
      - Output delay
      - Load
      - Reference
-   * - ``rx_dataN``, ``rx_validN``, ``rx_rst_nN``
+   * - ``rx_dataN``, ``rx_validN``
      - func
      - 0.10 min, 0.72 max of 1.6 ns
      -
@@ -137,12 +137,12 @@ into a synchronizer is also bounded by 0.8 ns.
      -
      -
      - core_clk
-   * - ``core_rst_n``, ``axil_rst_n``
+   * - ``core_rst_n``, ``axil_rst_n``, ``rx_rst_nN``
      - func
-     - 0.5 of 1.0 ns
+     - Asynchronous, 0.8 ns to the first synchronizer stage
      -
      -
-     - core_clk
+     - none
    * - ``test_mode``, ``scan_*``
      - func
      - Static, 50% of the core period
@@ -251,8 +251,12 @@ core_rst_n    ``ts_valid`` falls once the synchronized reset is asserted, even
               reset. The open packet gets no closing beat and the FIFO is
               emptied. The active table is then empty, so the stream stays
               idle until a commit has been applied.
-rx_rst_nN     The pass in progress closes as in section 3.3. The stream then
-              carries nothing until the lanes are locked and aligned again.
+rx_rst_nN     Asserted while the lanes run aligned, it closes the pass in
+              progress as in section 3.3 and discards the other pairs in
+              flight. Asserted while they do not, it leaves alone the pairs
+              that had ended on every lane before the lanes lost alignment,
+              and these still come out. The stream then carries nothing more
+              until the lanes are locked and aligned again.
 axil_rst_n    No effect.
 ============  =================================================================
 
@@ -286,6 +290,10 @@ mode, during every reset too, since axil_clk is a copy of it one core cycle
 later and stops when it stops. A change of phase stretches one axil_clk phase
 to two core cycles and never shortens one. The input is not used in shift
 mode.
+
+``core_clk`` must run at its rated frequency while any lane is out of reset.
+After a stop of ``core_clk``, every lane must be reset before the stream is
+used.
 
 5. Resets
 =========
@@ -451,7 +459,8 @@ or resource is given below.
        stays 1 and a further commit is applied at the next pair boundary.
    * - COMMIT with no correction pass running
      - The stream is then at a pair boundary, so the commit is applied at
-       once and the flag clears within a few cycles.
+       once. A read accepted two axil_clk cycles or more after the write
+       returns 0.
    * - A counter read while the counter counts
      - The read returns the value held at the axil_clk edge that accepts the
        read, with all 32 bits from that edge.
@@ -477,6 +486,8 @@ or resource is given below.
    * - The axil reset while a commit is pending
      - The flag is cleared. The active table keeps its value, or holds the
        shadow table if the pair boundary came first, never a mix of both.
+       The same holds inside a core reset, so a commit whose flag the axil
+       reset has cleared is not applied when the core reset ends.
    * - The core reset while a commit is pending
      - The active table is cleared and the flag stays 1. The commit is
        applied as soon as the core reset ends, since the idle stream is at

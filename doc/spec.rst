@@ -252,10 +252,11 @@ header is followed by 29 ``0011`` headers and another ``1100`` header (31
 headers in pattern), and the bit after that second block 29 is bit 0 of a
 pair.
 
-In LOCKED all 30 headers of every pair are checked against the pattern. Five
-or more mismatches in one pair lose the lock, count one lock loss and return
-the lane to HUNT. Correctable errors touch at most four headers of a pair, so
-they never cause a lock loss.
+In LOCKED all 30 headers of every pair are checked against the pattern. The
+header that makes the fifth mismatch of a pair loses the lock, counts one
+lock loss and returns the lane to HUNT. Correctable errors touch at most four
+headers of a pair, so they never cause a lock loss. No bound is given for
+the time to lock or to align.
 
 3.3 Deskew
 ----------
@@ -268,8 +269,10 @@ again at the next pair start. After release each lane reads its EB whenever
 it holds a word, so an early lane stays ahead by the skew.
 
 ``align_run`` falls when a lane loses lock or a lane's core-side reset is
-asserted, and it stays low until a new alignment. The deskew range is 64 core
-cycles of pair-start difference between lanes. At UHBR20 a held lane stores
+asserted, and it stays low until a new alignment. It falls two core cycles
+after the lock bit of a lane that loses lock, so one STATUS read can show
+bit 4 set with that lock bit clear. The deskew range is 64 core cycles of
+pair-start difference between lanes, measured at the pins. At UHBR20 a held lane stores
 20 bits a cycle, so the full 96-cycle window fills 1,920 bits (30 EB words),
 within the 64-word EB.
 
@@ -360,6 +363,8 @@ At the end of each correction pass the counters are updated as follows.
   are not counted.
 * PAIRS_DECODED adds one.
 
+A pass that a lane reset abandons updates no counter.
+
 5. Pair acceptance and overflow
 ===============================
 
@@ -428,9 +433,10 @@ the last cycle of ``align_run`` and the abandonments that follow it are
 always cleared or counted together.
 
 An EB that is full drops the lane's 64-bit word and counts once in
-EB_OVERFLOWS. The lane's bit stream then slips by 64 bits, so its following
-headers fail and the lane loses lock and aligns again. An EB never fills in
-normal operation (section 10.3). The count crosses into core_clk through a
+EB_OVERFLOWS. Each dropped word slips the lane's bit stream by 64 bits. A
+slip of a whole number of blocks keeps every header valid and can leave the
+lane locked on a wrong pair boundary, so a lane is reset after an overflow.
+An EB never fills in normal operation (section 10.3). The count crosses into core_clk through a
 toggle synchronizer, so it is exact only while core_clk runs. Overflows
 while core_clk is stopped can count as one or none.
 
@@ -447,10 +453,12 @@ the oldest pair starts when all of the following hold.
 * The results of both codewords of the pair are ready on all four lanes,
   which implies that the pair has ended on every lane.
 * ``stream_room`` is at least 128 beats (section 6.5).
-* No lane reset is being applied.
+* No lane reset asserted while ``align_run`` is high is taking effect.
 
 ``align_run`` is not among the conditions, so a pair that ended on every lane
-before a lock loss is still decoded. Once started, a pass never stalls. It
+before a lock loss is still decoded. A lane reset asserted while
+``align_run`` is low holds back no pass, and the pairs that had ended on
+every lane are decoded during it. Once started, a pass never stalls. It
 reads the four stores in lockstep at one address, corrects, strips the
 headers, descrambles and delivers one 32-bit payload word per lane each cycle
 for 116 cycles. The Chien search starts in the first cycle of the pass and
@@ -604,6 +612,18 @@ running through every reset and gives four-state simulation a known value
 one cycle after ``clk_div_align`` is known. The waveform that the router
 must drive is given in ``doc/interface.rst``.
 
+The axil tree is balanced to the core tree and every path between the two
+domains is timed both ways, so an axil register takes the value that a core
+register held before their shared edge. The RTL loads the divider with a
+blocking assignment, so that in simulation axil_clk rises in the same time
+step as core_clk, before any core register updates, and the RTL behaves as
+the layout on every core-to-axil path. A zero-delay netlist simulation
+loads the divider's flop cell like any other flop, so axil_clk rises there
+after the core registers of that edge have updated, and the axil registers
+take core values one core cycle early. The bench cases that place an AXI
+transfer at the edge of a core event therefore fail in such a simulation
+(section 14).
+
 8.3 Test clock muxes and clock gates
 ------------------------------------
 
@@ -653,11 +673,13 @@ each reset does alone is given in the following table.
        The active table, the counters and the stream are not affected.
    * - ``rx_rst_nN``
      - rx_clkN and core
-     - Clears lane N's capture, both sides of lane N's EB and lane N's lock,
-       drops ``align_run``, discards every pair in progress and abandons a
-       correction pass in progress, whose open packet closes with
-       ``ts_error``. The discarded pairs are counted in neither
-       PAIRS_DECODED nor PAIRS_DROPPED. The other lanes stay locked.
+     - Clears lane N's capture, both sides of lane N's EB and lane N's lock.
+       Asserted while ``align_run`` is high, it drops ``align_run``, discards
+       every pair in progress and abandons a correction pass in progress,
+       whose open packet closes with ``ts_error``. The discarded pairs are
+       counted in neither PAIRS_DECODED nor PAIRS_DROPPED. Asserted while
+       ``align_run`` is low, it leaves the accepted pairs and a running pass
+       alone, and they are decoded. The other lanes stay locked.
 
 Every reset input must stay low for at least 64 ns while the clocks of the
 domains that it resets are running. The length is set by the slowest lane
@@ -747,9 +769,11 @@ ends at most 161 cycles (3 + 34 + 5 + 119, section 10.1) after the pair's
 last symbol, and the pair after next starts 198 cycles after that symbol, so
 a slot is free in time and no pair is dropped while the stream takes its
 beats. This is an estimate from the latency budget. Lane skew brings the
-start of the pair after next on the earliest lane closer by the skew, so near
-the 64-cycle deskew limit a pair can find both slots in use and be dropped.
-The deskew run allows such drops at the limit and checks that each is
+start of the pair after next on the earliest lane closer by the skew, so no
+pair is dropped below 37 core cycles of skew at the pins (198 less 161).
+Nearer the 64-cycle deskew limit up to one pair in three is dropped. With one
+lane early and three late, 3 or 4 of 12 pairs are dropped from 52 ns of skew
+on. The deskew run allows such drops at the limit and checks that each is
 counted.
 
 The EB is read whenever it holds a word, and the decoder accepts up to P
@@ -1386,7 +1410,10 @@ is ``BENCH PASS``. The twelve runs are listed below.
        fills and drops words, the rest of that pair must arrive whole, every
        lane loses lock once (LOCK_LOSSES rises by 4), PAIRS_DROPPED rises by
        exactly one for the next pair (rejected, or abandoned), and the lanes
-       align again.
+       align again. A stop is outside the rated use (``doc/interface.rst``
+       section 4). At this length the dropped words are not a whole number
+       of blocks, so every lane loses lock, while a drop of whole blocks can
+       leave a lane locked on a wrong pair boundary (section 5).
      - EB_OVERFLOWS, LOCK_LOSSES and beats skipped during the overflow,
        and the pair interrupted by the core_clk stop
    * - ``+test=uhbr10``
