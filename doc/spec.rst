@@ -1301,7 +1301,9 @@ clears are taken from the pair whose pass it abandons up to the last pair
 that started more than 60 ns before the reset (a start closer to the reset
 fails the run). PAIRS_DECODED plus PAIRS_DROPPED must equal the pairs
 offered less those cleared (section 5). The trailing part of a pair that the
-lanes send after the last whole pair stays in flight and is not counted. The
+lanes send after the last whole pair stays in flight and is not counted.
+Near the deskew limit that part can find both store slots in use and be
+rejected, so the latency run stops its lanes after a rejected pair. The
 beats of a pair that closes with ``ts_error`` are compared loosely, with up to
 eight differing bytes a beat (section 4.4). A run passes when its last line
 is ``BENCH PASS``. The twelve runs are listed below.
@@ -1320,12 +1322,18 @@ is ``BENCH PASS``. The twelve runs are listed below.
      - ``FIGURE decoded_gbps``, over a whole number of four-pair periods
        of at least 16 pairs
    * - ``+test=latency``
-     - Lane clocks 300 ppm slow with the full down-spread, 4 ns of lane
-       skew, ``ts_ready`` high, random correctable errors. Every data slot,
-       then three partial tables whose last kept slot-times are 459, 447
-       and 453.
-     - ``FIGURE latency_cycles`` (worst pair), and the worst latency of
-       each table
+     - Lane clocks 300 ppm slow with the full down-spread, ``ts_ready``
+       high, random correctable errors. With 4 ns of lane skew, every data
+       slot, then three partial tables whose last kept slot-times are 459,
+       447 and 453. Then every data slot with lanes 1 to 3 set 16.5 ns
+       behind lane 0, and again 63 ns behind it (the deskew limit, where
+       dropped pairs are allowed and counted), each after a core reset.
+       Every pair with at most 17 ns of lane skew at the pins must be
+       within 380 cycles, and the worst pair of the run must be one at the
+       deskew limit.
+     - ``FIGURE latency_cycles`` (worst pair of the run), the worst
+       latency of each table, of each skew case and up to 17 ns, with the
+       skew of each pair at the pins
    * - ``+test=resets``
      - From a random start, all resets together at the minimum length
        (64 ns) and an access in the first cycle after them. Then in
@@ -1429,6 +1437,13 @@ counted three or four such steps out of 34 with each of the simulator seeds
 abandonments in one cycle are reached by the deskew run. The mutation check
 of the sign-off (``make function``) also runs all twelve runs, with no mutant, on the RTL as
 Yosys reads it, so the bench covers Yosys's reading of the design as well.
+
+The latency run measures lane skew between the rx_clkN edges that launch the
+words holding a pair's first bit on each lane. Because of the random lane
+clock phases and the word boundaries, that skew lies up to about a
+nanosecond either side of the skew that the run sets. The plusargs
+``+late_ns`` and ``+limit_ns`` move the two skewed cases of the latency run
+for a sweep, and the default run uses neither.
 
 While core_clk is stopped, several overflow events of a lane fall between
 two samples of its toggle synchronizer and are counted as one or none, so
