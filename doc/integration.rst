@@ -62,6 +62,18 @@ scan_clk       293.9       222.6       181.8
 
 axil_clk counts from the core_clk pin, since its divider is clocked there.
 
+2.2 Lane skew
+-------------
+
+The block aligns lanes whose pair starts differ by up to 64 core cycles at
+its west pins, but its latency meets the 380-cycle requirement only up to
+17 ns of lane-to-lane skew at those pins, and reaches 425 cycles at the
+64-cycle limit (``doc/spec.rst`` section 10.1). With ``ts_ready`` high no
+pair is dropped below 37 ns of skew, and near the limit up to one pair in
+three is dropped (section 10.3). The receive PHY and the routing to the
+block must therefore keep the skew between the lanes' words at the west pins
+within 17 ns where the 380-cycle latency is needed.
+
 3. Reset sequencing
 ===================
 

@@ -700,12 +700,12 @@ core reset and lane data is ignored during the lane's reset. In shift mode
 10.1 Latency
 ------------
 
-The latency is counted from the first symbol of a codeword pair at the west
-pins, on the earliest lane, to the last byte of that pair on ``ts_data``. It
-is at most 380 core cycles at UHBR20 with every data slot in use,
-``ts_ready`` high, the lane clocks at their slowest (300 ppm slow and full
-down-spread), the worst synchronizer phase and up to 4 ns of lane skew. The
-budget is given step by step below.
+The latency of a pair is counted from the rx_clkN edge that launches the word
+holding the pair's first bit, on the earliest lane, to the core_clk edge that
+transfers the pair's closing beat on ``ts_data``. It is given at UHBR20 with
+every data slot in use, ``ts_ready`` high, the lane clocks at their slowest
+(300 ppm slow and full down-spread) and the worst synchronizer phase. The
+budget without lane skew is given step by step below.
 
 .. list-table::
    :header-rows: 1
@@ -733,17 +733,23 @@ budget is given step by step below.
      - 3
    * - Total without lane skew
      - 376
-   * - Lane skew at the pins covered by the bound (4 ns)
-     - 4
-   * - Bound
-     - 380
 
-No unit may add a stage beyond this table without removing one elsewhere. The
-latency run of the testbench (section 14) measures the total. Deskew holds the
-early lanes until the latest one, so a pair on an early lane gains the skew
-cycle for cycle. The bound applies at UHBR20 only. A pair takes 293 core
-cycles to arrive at UHBR13.5 and 396 at UHBR10, and the latency at those rates
-is the arrival plus the fixed steps.
+No unit may add a stage beyond this table without removing one elsewhere.
+Deskew holds the early lanes until the latest one, so a pair on the earliest
+lane gains the skew cycle for cycle. The requirement of at most 380 cycles is
+met up to 17 ns of lane skew at the pins. The latency run of the testbench
+(section 14) measures 370 cycles at 4.5 ns of skew and 425 cycles at the
+64-cycle deskew limit (64.1 ns), and a sweep of the skew (run 27) found the
+bound missed from about 18 ns on. Near the limit it cannot
+be met by this structure, because a pair's pass starts only after its last
+symbol has arrived on the latest lane and then delivers 116 beats at one a
+cycle, so the skew, the arrival and the pass alone take 64 + 199 + 116 = 379
+cycles.
+
+The bound applies at UHBR20. At UHBR13.5 and UHBR10 the slowest lane period
+is 2.383 and 3.217 ns, so the first step takes 16 and 18 cycles and the
+arrival 295 and 398 cycles, and the latency without lane skew is at most 475
+and 580 cycles.
 
 10.2 Throughput
 ---------------
@@ -772,9 +778,9 @@ beats. This is an estimate from the latency budget. Lane skew brings the
 start of the pair after next on the earliest lane closer by the skew, so no
 pair is dropped below 37 core cycles of skew at the pins (198 less 161).
 Nearer the 64-cycle deskew limit up to one pair in three is dropped. With one
-lane early and three late, 3 or 4 of 12 pairs are dropped from 52 ns of skew
-on. The deskew run allows such drops at the limit and checks that each is
-counted.
+lane early and three late, the latency run's sweep (run 27) dropped no pair
+at 48 ns of skew and 5 of 16 pairs at 63 ns. The deskew and latency runs
+allow such drops at the limit and check that each is counted.
 
 The EB is read whenever it holds a word, and the decoder accepts up to P
 symbols a cycle, twice the line rate. A lane clock up to 300 ppm fast
