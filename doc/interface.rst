@@ -446,15 +446,29 @@ or resource is given below.
        one waits for the next commit. Software that needs a known table
        writes the shadow only while STATUS bit 5 is 0.
    * - COMMIT written while a commit is pending
-     - The flag stays 1 and one commit is applied. If the write meets the
-       completion of the commit in the same cycle, the write wins, the flag
-       stays 1 and a further commit is applied at the next pair boundary.
+     - The flag stays 1 and one commit is applied. The active table changes
+       at a core edge, and the flag clears at the first axil_clk edge after
+       that core edge. A COMMIT accepted at that axil_clk edge wins, so the
+       flag stays 1 and a further commit is applied at the next pair
+       boundary. A COMMIT accepted at an earlier axil_clk edge, including
+       the edge at which the table changes, is covered by the commit, so the
+       flag still clears at that first edge and no further commit is
+       applied. A commit that is pending when a pass ends is applied at the
+       core edge before the one at which the counters of that pass count.
    * - COMMIT with no correction pass running
      - The stream is then at a pair boundary, so the commit is applied at
        once and the flag clears within a few cycles.
    * - A counter read while the counter counts
-     - The read returns the value held at the axil_clk edge that accepts the
-       read, with all 32 bits from that edge.
+     - The read returns the value that the counter held before the axil_clk
+       edge that accepts the read, with all 32 bits from that value. A read
+       accepted at the core edge at which the counter counts therefore
+       returns the count without the event. SLOT_ACTIVE and STATUS are read
+       the same way, also at the edge at which the core reset clears them.
+       With ``ts_ready`` high and the stream FIFO empty, the counters of a
+       pass count at the second core edge before the edge that transfers
+       the pair's closing beat when that beat holds only slot words of
+       slot-times 460 to 463 (as with every data slot kept), and at the core
+       edge before it otherwise.
    * - A counter at 0xFFFF_FFFF
      - It stays at 0xFFFF_FFFF until cleared, and further events are lost.
    * - COUNTER_CLEAR against an event of that counter

@@ -1399,7 +1399,18 @@ is ``BENCH PASS``. The twelve runs are listed below.
        before W and W before AW, a read and a write of one register in the
        same cycle, COMMIT written as 0 and a COMMIT with no pass running,
        counter reads and counter clears placed around pair completions.
-     - Counter reads next to an event, and where each clear fell
+       Accesses placed on the exact edges of a pass end, which the bench
+       finds from the pair's first beat and the first-to-closing beat
+       distance of an earlier pair: CORRECTED, UNCORRECTABLE and
+       PAIRS_DECODED read at the counting edge (value before the pass),
+       CORRECTED one core edge later (value after it), STATUS one axil_clk
+       cycle after a pending commit is applied (bit 5 still set), COMMIT
+       accepted at the edge of the pending commit (flag cleared one axil_clk
+       cycle later, a shadow table written next never applied) and one axil_clk
+       cycle later (flag 1, cleared by a further commit). Last,
+       SLOT_ACTIVE_HI read at the edge at which a core reset clears it.
+     - Counter reads next to an event, where each clear fell, and the
+       first-to-closing beat distance
    * - ``+test=align_phase``
      - ``clk_div_align`` at both phases and across a change of phase, with
        AXI transfers at each. A core reset during back-to-back reads, none
