@@ -1481,6 +1481,9 @@ counted three or four such steps out of 34 with each of the simulator seeds
 abandonments in one cycle are reached by the deskew run. The mutation check
 of the sign-off (``make function``) also runs all twelve runs, with no mutant, on the RTL as
 Yosys reads it, so the bench covers Yosys's reading of the design as well.
+The exception is ``dpin_clock_reset``, which the check simulates as written
+and draws no mutant from, because Yosys reads the divider's blocking load
+(section 8.2) as a nonblocking one.
 
 The latency run measures lane skew between the rx_clkN edges that launch the
 words holding a pair's first bit on each lane. Because of the random lane

@@ -48,6 +48,13 @@ name  = "fakeram_256x128"
 model = ["rtl/macro_models/fakeram_256x128.sv"]
 
 # ---------------------------------------------------------------------------
+# Mutants
+# ---------------------------------------------------------------------------
+[[mutants.keep]]
+module = "dpin_clock_reset"
+reason = "the axil divider flop is loaded with a blocking assignment, so that axil_clk rises in core_clk's simulation step as the balanced trees make it rise in the layout; Yosys's reading writes the load nonblocking, which moves axil_clk one step late, so the module is simulated as written"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 [[inserted]]
