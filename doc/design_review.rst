@@ -43,7 +43,9 @@ The findings are listed in the following table.
      - Serious
      - Budget recounted (front end 13, arrival 199, pass 119), FIFO banks
        bypassed while empty, descrambling merged into the correction stage.
-       The bound covers 4 ns of skew and applies at UHBR20.
+       The bound applies at UHBR20 and holds up to 17 ns of lane skew at
+       the pins. Beyond that it is missed, with 425 cycles at the 64-cycle
+       deskew limit, which ``signoff/pending`` lists.
      - ``+test=latency``
    * - R3
      - Three errors give a degree-2 locator whose roots are counted only at
@@ -127,8 +129,9 @@ The findings are listed in the following table.
      - At UHBR13.5 and UHBR10 a pair alone takes 293 and 396 cycles to
        arrive, so the 380-cycle bound cannot hold there.
      - Minor
-     - The bound applies at UHBR20, and the latency at the slower rates is
-       the arrival plus the fixed steps.
+     - The bound applies at UHBR20. The latency without lane skew is at
+       most 475 cycles at UHBR13.5 and 580 at UHBR10 (section 10.1 of
+       ``doc/spec.rst``).
      - ``+test=uhbr10``
    * - S1
      - Three errors can give syndromes (0, 0, 1, 0), which leave the
