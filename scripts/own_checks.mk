@@ -13,7 +13,7 @@ OWN_CLOCKS  ?= build/signoff/dpin/timing/func/SS/sta.tsv
 OWN_THREADS ?= 4
 OWN_REPORTS_FLOW ?= $(ECO_REPORTS)
 
-OWN_CHECKS = check-clocks check-gray check-cells check-clock-slew check-spares check-frozen-table sim-xprop sim-scan
+OWN_CHECKS = check-clocks check-gray check-cells check-clock-slew check-spares check-frozen-table sim-xprop sim-scan sim-netlist
 OWN_TIMING = --odb $(OWN_ODB) --spef $(OWN_SPEF) --threads $(OWN_THREADS) --work $(OWN_REPORTS)/sessions
 
 .PHONY: own-checks own-checks-test $(OWN_CHECKS)
@@ -60,6 +60,9 @@ sim-xprop:
 
 sim-scan:
 	NETLIST=$(OWN_NETLIST) CHAINS=$(OWN_CHAINS) WORK=$(OWN_REPORTS)/sim_scan bash scripts/sim_scan.sh
+
+sim-netlist:
+	NETLIST=$(OWN_NETLIST) WORK=$(OWN_REPORTS)/sim_netlist bash scripts/sim_netlist.sh
 
 # -----------------------------------------------------------------------------
 # Bad cases of the checks

@@ -261,8 +261,8 @@ def test_clock_slew_missing_sdc_fails(capsys):
 # Simulations
 # -----------------------------------------------------------------------------
 
-def run_script(name, tmp_path, **variables):
-    for tool in ("iverilog", "vvp", "yosys"):
+def run_script(name, tmp_path, tools=("iverilog", "vvp", "yosys"), **variables):
+    for tool in tools:
         if shutil.which(tool) is None:
             pytest.fail(f"{tool} is not installed, so {name} cannot run")
     environment = dict(os.environ, WORK=str(tmp_path), **variables)
@@ -302,6 +302,57 @@ def test_scan_missing_chain_description_fails(tmp_path):
                         CHAINS=os.path.join(CASES, "absent.json"))
     assert result.returncode == 1
     assert "missing chain description" in result.stdout
+
+
+NETLIST_TOOLS = ("verilator", "yosys")
+
+
+def test_netlist_sim_missing_netlist_fails(tmp_path):
+    result = run_script("sim_netlist.sh", tmp_path, NETLIST_TOOLS, NETLIST=os.path.join(CASES, "absent.v"))
+    assert result.returncode == 1
+    assert "sim_netlist: FAIL (missing netlist" in result.stdout
+
+
+def test_netlist_sim_without_divider_fails(tmp_path):
+    netlist = os.path.join(CASES, "xprop_bad", "dpin_stand_in.v")
+    result = run_script("sim_netlist.sh", tmp_path, NETLIST_TOOLS, NETLIST=netlist)
+    assert result.returncode == 1
+    assert f"0 instances named u_clock_reset.divider_q* in {netlist}, expected 1" in result.stdout
+
+
+def test_netlist_sim_with_two_dividers_fails(tmp_path):
+    copy = """    DFFHQNx1_ASAP7_75t_L \\u_clock_reset.divider_q_copy  (.CLK(core_clk), .D(clk_div_align), .QN());
+endmodule"""
+    netlist = tmp_path / "dpin_two_dividers.v"
+    netlist.write_text(case_text("netlist_bad", "dpin_stand_in.v").replace("endmodule", copy))
+    result = run_script("sim_netlist.sh", tmp_path, NETLIST_TOOLS, NETLIST=str(netlist))
+    assert result.returncode == 1
+    assert "2 instances named u_clock_reset.divider_q*" in result.stdout
+
+
+def test_netlist_sim_port_left_open_fails(tmp_path):
+    text = case_text("netlist_bad", "dpin_stand_in.v")
+    text = text.replace("scan_in, scan_out);", "scan_in, scan_out, scan_reset);")
+    text = text.replace("input          test_mode, scan_en;", "input          test_mode, scan_en, scan_reset;")
+    netlist = tmp_path / "dpin_open_port.v"
+    netlist.write_text(text)
+    result = run_script("sim_netlist.sh", tmp_path, NETLIST_TOOLS, NETLIST=str(netlist))
+    assert result.returncode == 1
+    assert "netlist ports the bench leaves open: scan_reset" in result.stdout
+
+
+# Builds the bench against a stand-in whose AXI slave never answers, which
+# takes about 75 s at four build jobs
+def test_netlist_sim_failing_run_fails(tmp_path):
+    result = run_script("sim_netlist.sh", tmp_path, NETLIST_TOOLS, STARTS="1",
+                        NETLIST=os.path.join(CASES, "netlist_bad", "dpin_stand_in.v"))
+    print(result.stdout)
+    assert result.returncode == 1
+    assert "Divider     u_clock_reset.divider_q$_DFF_P_ (DFFHQNx1_ASAP7_75t_L), blocking load" in result.stdout
+    assert "FAIL (error in the log)" in result.stdout
+    assert "sim_netlist: FAIL (runs failed: +test=axil/1)" in result.stdout
+    assert "IQN = _1_;" in (tmp_path / "divider.v").read_text()
+    assert "DFFHQNx1_ASAP7_75t_L_blocking \\u_clock_reset.divider_q" in (tmp_path / "dpin_netlist.v").read_text()
 
 
 def test_spare_flop_tied_is_not_a_sink_but_an_unclocked_spare_fails():
