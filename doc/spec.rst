@@ -1358,9 +1358,14 @@ is ``BENCH PASS``. The twelve runs are listed below.
        447 and 453. Then every data slot with lanes 1 to 3 set 16.5 ns
        behind lane 0, and again 63 ns behind it (the deskew limit, where
        dropped pairs are allowed and counted), each after a core reset.
-       Every pair with at most 17 ns of lane skew at the pins must be
-       within 380 cycles, and the worst pair of the run must be one at the
-       deskew limit.
+       Last, after a further core reset, lanes 0, 2 and 3 share one clock
+       phase and lane 1 runs exactly one core period behind them in clock
+       and data, with two errors in each of its codewords. Lane 1 then ends
+       every pair one cycle after the others, and its solver queue entry
+       goes in behind three others in the next cycle (section 4.2). Every
+       pair with at most 17 ns of lane skew at the pins must be within 380
+       cycles, and the worst pair of the run must be one at the deskew
+       limit.
      - ``FIGURE latency_cycles`` (worst pair of the run), the worst
        latency of each table, of each skew case and up to 17 ns, with the
        skew of each pair at the pins
