@@ -1504,13 +1504,14 @@ the ppm_fast run requires only that EB_OVERFLOWS rises across the stop.
 14.1 Surviving mutants
 ----------------------
 
-The mutation check of the release run (run 09) left five survivors. With
-the core_clk stop in the ppm_fast run, ``make function`` catches one of them
-and passes its bars with the other four still listed as survivors. Those
-four cannot change what the ports show, for the reasons given below. The
-five are listed in the following table by their number in the check's list.
-In the release 1.0.1 run (run 10) the check caught mutant 19 with
-``+test=ppm_fast`` and listed the other four as survivors.
+The mutation check of the current bench (run 27) catches 28 of the 30 mutants
+drawn over all modules and 18 of the 20 drawn in control logic. Four
+survivors remain, and they cannot change what the ports show, for the reasons
+given below. The draw no longer includes ``dpin_clock_reset`` (section 14),
+so its numbers differ from those of the release runs up to run 26, which
+drew from that module too. The survivors, and two mutants that the bench
+catches only in one case each, are listed in the following table by their
+number in the check's list.
 
 .. list-table::
    :header-rows: 1
@@ -1519,22 +1520,29 @@ In the release 1.0.1 run (run 10) the check caught mutant 19 with
    * - Number
      - Mutant
      - Answer
-   * - 8
+   * - 7
      - Lane 3 capture, ``!have_low_q`` stuck at 1 in ``low_load``
      - Argument A
-   * - 19
+   * - 17
      - Lane 3 EB, write enable stuck at 1 at the macro pin
      - Caught by ``+test=ppm_fast``, in the core_clk stop. Every write
        that the EB holds back when it is full then lands on the oldest
        unread word, which belongs to the interrupted pair, and that pair
        no longer arrives whole.
-   * - 25
+   * - 22
      - Solver queue, ``pending[3]`` stuck at 1
      - Argument B
+   * - 29
+     - Solver queue, ``push[1]`` inverted where the fourth place of the
+       order is written
+     - Caught by ``+test=latency``, in the case with lane 1 one core cycle
+       behind the other lanes. Lane 1 then takes the fourth place, its
+       entry keeps the lane 0 that the last drain left there, and its
+       pair is never served.
    * - 91
      - Packer, ``word_done | word_abort`` inverted in ``end_before``
      - Argument C
-   * - 98
+   * - 99
      - Solver, ``!drop_slot[stage_slot]`` stuck at 1 in ``stage_take``
      - Argument B
 
@@ -1549,15 +1557,15 @@ enable is low, which the macro ignores.
 
 Argument B. Both mutants let the solver run a codeword of a pair that was
 abandoned at a lock loss (section 5), which the design drops unserved.
-Mutant 25 keeps lane 3's entry of such a pair in the queue, and mutant 98
+Mutant 22 keeps lane 3's entry of such a pair in the queue, and mutant 99
 takes the staged codeword in the cycle of the drop. The results of the
 abandoned codeword are never stored, because the lane's result sets are
 written only for an occupied slot, and the slot was freed at the clock edge
 that issued the drop. It stays free until a new pair is accepted, which
 needs ``align_run``, so it needs a relock (31 headers, at least 128 cycles)
 and a new alignment, long after the extra iterations have ended. These
-iterations (one codeword for mutant 98, the two codewords of lane 3 for
-mutant 25) delay no codeword that is decoded either. A pair has entries in
+iterations (one codeword for mutant 99, the two codewords of lane 3 for
+mutant 22) delay no codeword that is decoded either. A pair has entries in
 the solver queue only once a lane has ended it, and a pair that is still
 decoded after the lock loss has ended on every lane. Within the deskew range
 of section 3.3 a lane ends a pair at least 102 cycles after the latest lane
