@@ -1,6 +1,6 @@
 name,figure,value
 dpin,bench_decoded_gbps,80
-dpin,bench_latency_cycles,369
+dpin,bench_latency_cycles,425
 dpin,cell_area_um2,8608.85
 dpin,core_area_um2,26784.3
 dpin,die_area_um2,27515.8
