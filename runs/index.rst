@@ -288,6 +288,15 @@ from the stage named. Area is standard-cell area without tap and fill cells.
      - 0
      - 0 (sign-off)
      - 8,609 (sign-off)
+   * - 27
+     - 47cc72a
+     - Release 1.2.1: start rebuilt to run 19's sums at the first attempt, ECO layout byte for byte run 26's, full sign-off SIGNOFF OPEN (28 passed; open: the latency goal and gate-level simulation's axil run), every own check, --record OPEN, --release FAIL on the two open items, make handoff PASS
+     - +37.2 (sign-off)
+     - 0 (sign-off)
+     - +3.8 func, +3.8 shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,609 (sign-off)
 
 2. Records
 ==========
@@ -314,3 +323,4 @@ Each run that decided something has a short record.
 * ``24_candidate.rst``: run 24, the clean run of release 1.2 that did not reach the ECO, and trial 24a, the ECO on run 19's database with SIGNOFF PASS, its ECO figures, timing, clocks and power against run 19, with ``24_worst_paths.txt``, ``24_handoff.txt`` and the layout picture with the patch and the spares marked
 * ``25_candidate.rst``: run 25, whose start rebuild missed run 19's sums three times; the cause (handle order of release 1.1's lane head nets follows the heap, and the heap the environment, which carried BASE_COMMIT), tree-stage runs from run 19's placement, and the fix
 * ``26_release.rst``: release 1.2, run 26, SIGNOFF PASS with every own check, --record, --release and make handoff; the start matched run 19 at the first rebuild; the ECO layout byte for byte trial 24a's; ECO figures, timing, clocks and power against run 19, with ``26_worst_paths.txt``, ``26_handoff.txt`` and the layout picture
+* ``27_release.rst``: release 1.2.1, run 27: the divider loaded blocking in the RTL with the netlist and layout unchanged, the axil run's exact-edge cases and their failure on the previous RTL and in zero-delay gate-level simulation, the own stand-in, the latency sweep up to the deskew limit, SIGNOFF OPEN on the two listed items, with ``27_handoff.txt``

@@ -23,6 +23,59 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Status
 
+**Release 1.2.1** is commit 47cc72a. It keeps release 1.2's layout and
+netlist and changes the RTL's model of the axil divider, the testbench and
+the documents. Run 27 (`runs/27_release.rst`) rebuilt release 1.1 to run
+19's sums and ran the ECO stages in a checkout whose build folder was empty
+at the start, with every input of those stages as in 47cc72a. The ECO
+stages' `6_final.def` and `6_final.v` are byte for byte run 26's. `make
+signoff` on 47cc72a in that checkout found every stage current and ended
+
+    SIGNOFF OPEN dpin (not signed off): 28 passed; open: gatesim, goals; not applicable: antenna, rebuilt, levels, faults
+
+with the two items of `signoff/pending` open and every own check passed
+(clocks, Gray buses, cells, clock-path slew, spares, frozen table,
+four-state simulation, scan shift simulation and the gate-level stand-in).
+Release 1.2.1 is therefore not signed off. The open items are:
+
+- The latency requirement of 380 cycles holds up to 17 ns of lane skew at
+  the west pins, and the latency run measures 425 cycles at the 64-cycle
+  deskew limit (64.1 ns). A pair's pass starts only after its last symbol
+  has arrived on the latest lane and sends 116 beats at one a cycle, so the
+  skew, the arrival and the pass alone take 379 cycles at the limit. No
+  decoder that corrects a pair only after its last symbol and sends 128
+  bits a cycle meets the bound there (`doc/spec.rst` section 10.1). The integration notes give the router the 17 ns (section 2.2).
+- Sign-off's gate-level simulation fails the axil run on both netlists
+  (`tool:` row). It loads every flop cell with no delay, so axil_clk, which
+  the divider flop makes, rises one step after the core registers of the
+  same edge have updated, and the six checks that place a read or COMMIT on
+  the edge of a core event fail from every start, as they do on the
+  previous RTL. The other eleven runs pass. The own check
+  `scripts/sim_netlist.sh` (`make sim-netlist`) stands in: it runs the axil
+  run on the final netlist from four starts with the divider's flop loaded
+  in core_clk's step, as the RTL loads it, and passes; with the kit's model
+  for that flop it fails with the same six checks.
+
+The divider flop is now loaded with a blocking assignment
+(`rtl/dpin_clock_reset.sv`). axil_clk then rises in core_clk's simulation
+step, so the axil registers take core-domain values from before the shared
+edge, as the balanced trees and the hold checks at that edge make them do in
+the layout. Before, every RTL simulation took them one core cycle early. The
+hardware is unchanged: synthesis of the RTL gives byte for byte the netlist
+of the previous RTL, the ECO stages gave byte for byte run 26's layout, and
+sign-off's `equiv` and `rtl` items pass against it. The axil run places
+counter, STATUS and SLOT_ACTIVE reads and COMMIT writes on the exact edges
+of a pass end and of the core reset (`doc/interface.rst` section 6.3).
+The mutation check simulates `dpin_clock_reset` as written, since Yosys
+reads the blocking load as a nonblocking one, and draws no mutant from it.
+
+On run 27's database `signoff run --record` ended SIGNOFF OPEN (27 passed,
+record not applicable) and changed one figure of `runs/signoff.csv`,
+`bench_latency_cycles` from 369 to 425. `signoff run --release` ended
+SIGNOFF FAIL on exactly the two open items (28 passed), and `make handoff`
+built every view and read each back (`check_handoff: PASS`,
+`runs/27_handoff.txt`), with the report and view sizes of run 26.
+
 **Release 1.2** is commit 7640854, signed off by run 26
 (`runs/26_release.rst`). It makes revision 2 of the register interface (ID
 0x4450_4E02, abandoned pairs counted in PAIRS_DROPPED) as a functional ECO
@@ -93,7 +146,7 @@ four-state simulation, scan shift simulation), with `signoff/pending`
 empty. `signoff run --record` and `signoff run --release` on the same
 database passed, and `make handoff` built every view, read each back and
 timed the hand-off SDC equal to sign-off. The table of release 1.1's own
-targets below comes from that run, and the main table from run 26. Paths
+targets below comes from that run, and the main table from run 27. Paths
 that touch the SRAM macros rest on their typical-only views and are
 estimates.
 
@@ -132,7 +185,7 @@ by `make eco-base` as release 1.2's start), **release 1.0.1** (commit
 51e767b, run 09, `runs/09_release.rst`) stay reproducible from their
 commits.
 
-| Target | Limit | Measured (run 26, release 1.2) | Source | Met |
+| Target | Limit | Measured (run 27, release 1.2.1; layout byte for byte run 26's) | Source | Met |
 | --- | --- | --- | --- | --- |
 | Setup, func, SS / TT / FF | >= 0 ps (releases 1.1 and 1.2: >= +10 at SS) | +37.2 / +184.5 / +255.5 ps | signoff slack | yes |
 | Hold, func, SS / TT / FF | >= 0 ps | +23.4 / +13.0 / +3.8 ps | signoff slack | yes |
@@ -148,7 +201,7 @@ commits.
 | Gray bus bit-to-bit skew | <= 200 ps | 89.7 ps worst | scripts/check_gray.py | yes |
 | Gray bus delay | <= 800 ps | 296.3 ps worst | scripts/check_gray.py | yes |
 | SLVT share of cells | <= 35% | 2.7% | scripts/check_cells.py | yes |
-| Latency, west pin to last byte | <= 380 cycles | 369 cycles | bench latency run | yes |
+| Latency, west pin to last byte | <= 380 cycles | 425 cycles at the 64-cycle deskew limit (64.1 ns of skew); met up to 17 ns of skew (370 at 4.5 ns) | bench latency run | no |
 | Decoded throughput | >= 79.9 Gbit/s | 80.0 Gbit/s | bench workload run | yes |
 | Static IR drop per rail | <= 2% | 1.91% VDD, 1.69% VSS (estimate: typical-only SRAM views) | signoff ir | yes |
 | DRC, LVS, routing | clean | clean, 0 router violations | signoff drc, lvs, routing | yes |
@@ -178,8 +231,30 @@ Release 1.1's own targets, against run 10:
 
 ## Open items
 
-`signoff/pending` is empty. What remains open or weak:
+`signoff/pending` holds two rows, the latency goal and the gate-level
+simulation's axil run, described under Status. What else remains open or
+weak:
 
+- The gate-level stand-in (`scripts/sim_netlist.sh`) runs only the axil
+  run, with cell models from the kit's typical Liberty and no delays, from
+  all ones and three random starts of its own, which are not sign-off's
+  starts. It replaces the model of one instance, the divider flop, found by
+  name.
+- The latency run's case at the deskew limit sets lanes 1 to 3 63 ns behind
+  lane 0 (64.1 ns measured with the bench seed); over simulator seeds 1 to
+  80 it gave 424 to 426 cycles. The block still aligned lanes set 95 ns
+  apart, beyond the specified 64-cycle range, since the deskew window is 96
+  cycles (457 cycles there, `runs/27_release.rst`).
+- The latency run's last case, which catches mutant 29, needs lane 1 exactly
+  one core period behind the other lanes and traffic started within 0.15 ns
+  after a lane 1 launch. It held for every simulator seed tried (1, 2, 3, 5,
+  7 and 11).
+- With the simulator seed 5 the backpressure run (rejection sweep, at 9.54
+  ns of lag) and the deskew run (stream after the lock loss on lane 1) fail,
+  before and after this release's bench changes. With random initial values
+  (`+verilator+rand+reset+2`) and seeds 7 or 11 the assertion at
+  `rtl/dpin_pass_ctrl.sv` line 344 fires at 1.0 ns, before the reset has
+  acted, in every run. Sign-off runs the bench with its own seed and starts.
 - Release 1.2's start is release 1.1 rebuilt by release 1.1's flow, whose
   `clock_flatten_tree` orders the pins of the lane head nets with `lsort
   -unique` on object handles. A handle is the object's address written low
@@ -206,8 +281,8 @@ Release 1.1's own targets, against run 10:
 - Sign-off's `rtl` item (RTL against the netlist) passes with the note
   that 54 of 29,429 compare points rest on 20,000 random cycles, not a
   proof (the first it names are bits 18 and 19 of `omega_q` in lane 0's
-  Chien unit; run 26, against 44 points in run 19). The `equiv` item against the resynthesised netlist gives
-  no such note.
+  Chien unit; runs 26 and 27, against 44 points in run 19). The `equiv`
+  item against the resynthesised netlist gives no such note.
 - Release 1.2: the frozen table excepts the 54 spare flops as well as the
   swept gates, since sign-off's clock tree item counts every added flop as
   a new sink, although their clock pins are tied low and on no tree.
@@ -257,9 +332,9 @@ Release 1.1's own targets, against run 10:
 - The root net of the core tree (`clkbuf_root_net`) stays above the tree
   stage's 50 ps repair figure on placement parasitics (55.3 ps); routed, the
   worst clock-tree pin reads 47.5 ps at SS.
-- Four surviving mutants (8, 25, 91 and 98) are answered by argument, not by
-  a test (specification section 14.1); the argument for 25 and 98 assumes
-  lane skew within the deskew range.
+- Four surviving mutants (7, 22, 91 and 99 in run 27's draw) are answered
+  by argument, not by a test (specification section 14.1); the argument for
+  22 and 99 assumes lane skew within the deskew range.
 - Timing, power and IR figures through the SRAM macros rest on typical-only
   views. The hand-off models and timing read run-time copies of the kit's
   sequential libraries without the ICG arc condition, as sign-off does.
@@ -279,8 +354,11 @@ The RTL is frozen at commit 6549f65, which brought in revision 2 of the
 register interface (ID 0x4450_4E02, abandoned pairs counted in
 PAIRS_DROPPED). Revision 2 was asked for after hand-off as a change to be
 made on the routed layout, and rtl/, the model, the testbench and the
-documents took it in one step. Releases up to 1.1 were built from the RTL
-frozen at commit a3cd817. The frozen outline is the one of run
+documents took it in one step. Commit 18b6084 changed the divider's load
+to a blocking assignment and nothing else, so that RTL simulation takes
+core-domain values at an axil_clk edge as the layout does; its synthesised
+netlist is byte for byte that of 6549f65. Releases up to 1.1 were built
+from the RTL frozen at commit a3cd817. The frozen outline is the one of run
 03: die 131.328 x 209.520 um (die_area_um2 27,516, core 26,784 um2), from
 52% utilization of cell and macro area over the core less the south-west
 keep-out (51.6% at placement). A later RTL change needs a reason from a
@@ -306,17 +384,16 @@ KLayout, and Python 3 with pytest and docutils (Debian's `python3-pytest` and
 | `make eco-base` | Release 1.1's routed database, built by its own flow from commit 97d6dcc in `build/base` and checked against run 19's DEF and netlist sums (`flow/eco_base.sha256`) |
 | `make eco-layout` | Release 1.2's layout: revision 2 patched into release 1.1's routed database (`flow/eco.mk`, `doc/eco.rst`), variant `eco` |
 | `make eco-report` | Cells and wires changed against the start, and the layout picture with the patch and the spares marked, in `build/reports/eco/` |
-| `make signoff` | `make eco-layout`, then `signoff run` and the project's own checks on the ECO database |
+| `make signoff` | `make eco-layout`, then `signoff run` and the project's own checks on the ECO database, the gate-level stand-in (`make sim-netlist`) among them |
 | `make handoff` | From the ECO database: GDS, netlist with chain description, plain SDC and Liberty by mode at SS and FF, SPEF, LEF and the Gray bus report in `build/handoff/`, each read back, the SDC timed against sign-off and every signal port checked for an arc |
 
 The figures in this README and in `doc/` name the run that made them; the
-release 1.2 figures come from run 26, `make signoff` on a clean clone of
-commit 7640854, and the documents and records that report them were
-committed after it. `runs/signoff.csv` holds the figures that `signoff run
---record` wrote on run 26's database (byte for byte those written on trial
-24a's). CI (`.ci/run`) passed on a clean clone of commit 3cd06eb with an
-empty HOME in about 13 minutes; 7640854 changes only the start stage of
-the ECO, which CI does not run, and later commits change documents only.
+release 1.2.1 figures come from run 27 on commit 47cc72a, and the documents
+and records that report them were committed after it. `runs/signoff.csv`
+holds the figures that `signoff run --record` wrote on run 27's database.
+CI (`.ci/run`) passed on a clean clone of commit 47cc72a with an empty
+HOME in 25 minutes, run beside the sign-off run; later commits change
+documents and records only.
 `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
 is 4 (doc/spec.rst, section 10.4). Trial variants of the flow (c, e, p and x
 in `runs/04_clock_structure.rst`) ran by hand on copies of a placed or
