@@ -272,7 +272,14 @@ it holds a word, so an early lane stays ahead by the skew.
 asserted, and it stays low until a new alignment. It falls two core cycles
 after the lock bit of a lane that loses lock, so one STATUS read can show
 bit 4 set with that lock bit clear. The deskew range is 64 core cycles of
-pair-start difference between lanes, measured at the pins. At UHBR20 a held lane stores
+pair-start difference between lanes, measured at the pins.
+
+The window assumes that core_clk runs at its rated frequency. After a stop
+of core_clk, a lane that reads its EB backlog at P symbols a cycle can hold
+at the start of the pair after the one at which the others hold, inside the
+window. The lanes are then released one pair apart, and every pair mixes
+bytes of two pairs with no error flag, so every lane is reset after a stop
+of core_clk (``doc/interface.rst`` section 4). At UHBR20 a held lane stores
 20 bits a cycle, so the full 96-cycle window fills 1,920 bits (30 EB words),
 within the 64-word EB.
 
