@@ -13,7 +13,8 @@ the router.
 ![Layout of dpin](runs/dpin_layout.png)
 
 The picture is the release 1.2 layout of run 26 (M3 to M7), with the
-ECO's cells in red and the spare clusters in green.
+ECO's cells in red and the spare clusters in green. Release 1.2.1 (run 27)
+has the same layout, byte for byte.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review table is
