@@ -785,8 +785,9 @@ beats. This is an estimate from the latency budget. Lane skew brings the
 start of the pair after next on the earliest lane closer by the skew, so no
 pair is dropped below 37 core cycles of skew at the pins (198 less 161).
 Nearer the 64-cycle deskew limit up to one pair in three is dropped. With one
-lane early and three late, the latency run's sweep (run 27) dropped no pair
-at 48 ns of skew and 5 of 16 pairs at 63 ns. The deskew and latency runs
+lane early and three late, the latency run's sweep (run 27, three seeds)
+dropped no pair up to 52 ns of skew, 0 to 3 of 15 at 53 ns and 5 of 16 or
+17 from 55 ns on. The deskew and latency runs
 allow such drops at the limit and check that each is counted.
 
 The EB is read whenever it holds a word, and the decoder accepts up to P

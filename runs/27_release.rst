@@ -168,8 +168,10 @@ sets its bound case at 16.5 ns, since the measured skew lies up to about
 1 ns either side of the set value. Over seeds 1 to 80 the limit case gave
 424 (6 seeds), 425 (66) or 426 (8) cycles.
 
-At 63 ns, 5 of 16 offered pairs were rejected for lack of a store slot; at
-48 ns none was. The block still aligned with the skew set at 95 ns (96.2 ns
+Pairs were rejected for lack of a store slot from about 53 ns on. With
+``+limit_ns`` set to 48, 50 and 52 (seed 1) none was; at 53 ns 2, 0 and 3 of
+15 offered pairs were (seeds 1 to 3); at 54 ns 2 to 4 of 14 to 17; at 55,
+60 and 63 ns 5 of 16 or 17 with every seed. The block still aligned with the skew set at 95 ns (96.2 ns
 measured), beyond the specified 64-cycle range, since the deskew window is
 96 cycles, and failed to align at 96 ns.
 
