@@ -394,7 +394,8 @@ and records that report them were committed after it. `runs/signoff.csv`
 holds the figures that `signoff run --record` wrote on run 27's database.
 CI (`.ci/run`) passed on a clean clone of commit 47cc72a with an empty
 HOME in 25 minutes, run beside the sign-off run, and on a clean clone of
-commit 90f748e in 19 minutes; later commits change the README only.
+commit 90f748e in 19 minutes; later commits change documents and
+records only.
 `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
 is 4 (doc/spec.rst, section 10.4). Trial variants of the flow (c, e, p and x
 in `runs/04_clock_structure.rst`) ran by hand on copies of a placed or
