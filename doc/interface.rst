@@ -326,12 +326,13 @@ while the logic behind it is in reset, as the following table shows.
      - Lane N ignored
 
 Every reset takes effect, and ends, two edges of its domain's clock after
-the input is sampled, because of the synchronizer. The AXI slave takes
-requests again once the synchronized axil reset has ended. A request that is
-valid in the first cycle after the reset ends is held by its valid signal
-until it is accepted, and it completes normally. Lane data is
-used again once the lane's synchronized resets have ended, and the lane
-then hunts for block lock.
+the input is sampled, because of the synchronizer. The lane lock bits of
+STATUS clear one core edge later, three edges after the input is sampled.
+The AXI slave takes requests again once the synchronized axil reset has
+ended. A request that is valid in the first cycle after the reset ends is
+held by its valid signal until it is accepted, and it completes normally.
+Lane data is used again once the lane's synchronized resets have ended, and
+the lane then hunts for block lock.
 
 6. Registers
 ============
