@@ -1404,16 +1404,24 @@ is ``BENCH PASS``. The twelve runs are listed below.
        first lane by 2.5 to 10.5 ns at the pins in 0.5 ns steps, each lag
        once with q in either store slot. ``ts_ready`` is held low from the
        end of pair q - 4, so the first lane starts pair q + 1 with q
-       waiting and under 256 beats of room. PAIRS_DROPPED must rise by one
-       (q abandoned, q + 1 not offered) below a lag of 3.5 ns, by two (q + 1
-       rejected, q abandoned) above 9.5 ns, and by one or two between.
+       waiting and under 256 beats of room. The core sees a bit only once
+       its 64-bit EB word is written, so the bench orders the two events by
+       the launch of the word that completes the first lane's first symbol
+       group of q + 1 and of the word that ends lane 2's parity-block header
+       of q. PAIRS_DROPPED must rise by two (q + 1 rejected, q abandoned)
+       when the first is more than 0.6 ns ahead, by one (q abandoned, q + 1
+       not offered) when it is more than 2.4 ns behind, and by one or two
+       between.
      - Pairs delivered and dropped
    * - ``+test=deskew``
      - Lanes 25, 47 and 64 ns behind lane 0 at UHBR20, with dropped pairs
        allowed and counted. At this skew lane 1 loses lock at the
        parity-block header of a pair while the other lanes have started the
        next one, so both store slots are abandoned in one cycle and
-       PAIRS_DROPPED must rise by exactly two. Then UHBR10 with lanes 1 and
+       PAIRS_DROPPED must rise by exactly two. The stream must resume
+       within 4,000 cycles of the pair at which lane 1 can lock again by the
+       rule of section 3.2, which the bench finds from the headers that it
+       sent. Then UHBR10 with lanes 1 and
        3 half a pair (198 ns) behind, where the lanes lock, never align and
        send nothing.
      - Lane skew at the pins, pairs delivered and dropped
