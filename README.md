@@ -250,10 +250,18 @@ weak:
   one core period behind the other lanes and traffic started within 0.15 ns
   after a lane 1 launch. It held for every simulator seed tried (1, 2, 3, 5,
   7 and 11).
-- All twelve runs pass with the simulator seeds 1 to 30. With random initial values
-  (`+verilator+rand+reset+2`) and seeds 7 or 11 the assertion at
-  `rtl/dpin_pass_ctrl.sv` line 344 fires at 1.0 ns, before the reset has
-  acted, in every run. Sign-off runs the bench with its own seed and starts.
+- All twelve runs pass with the simulator seeds 1 to 30, and with seeds 1
+  to 10 and random initial values (`+verilator+rand+reset+2`), on the bench
+  of run 28 (`runs/28_bench.rst`). The bench keeps the design's assertions
+  off until the first core reset has acted. Sign-off runs the bench with
+  its own seed and starts.
+- The backpressure run's rejection sweep accepts a rise of one or two when
+  the EB word that ends the lock-losing header and the first EB word that
+  completes the next pair's first symbol group are launched within a 3 ns
+  window (-0.6 to 2.4 ns), because the documents do not fix the core cycle
+  at which a pin event is seen. A counter that loses one of two drops
+  counted in the same cycle is caught only where a step falls outside that
+  window, which 3 of 40 simulator seeds gave in the probe runs.
 - Release 1.2's start is release 1.1 rebuilt by release 1.1's flow, whose
   `clock_flatten_tree` orders the pins of the lane head nets with `lsort
   -unique` on object handles. A handle is the object's address written low
