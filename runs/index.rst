@@ -297,6 +297,24 @@ from the stage named. Area is standard-cell area without tap and fill cells.
      - 0
      - 0 (sign-off)
      - 8,609 (sign-off)
+   * - 28
+     - 272a5da
+     - make signoff on run 27's layout with the revised bench, every stage current: SIGNOFF OPEN (28 passed; open: the same two items), every own check
+     - +37.2 (sign-off)
+     - 0 (sign-off)
+     - +3.8 func, +3.8 shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,609 (sign-off)
+   * - 28p
+     - 272a5da
+     - Plain flow from synthesis, twice to the tree stage (identical) and once to GDS; sign-off's layout and timing groups, slack FAIL on one shift hold endpoint at FF
+     - +42.5 (sign-off)
+     - 0 (sign-off)
+     - +0.4 func, -0.5 shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,537 (sign-off)
 
 2. Records
 ==========
@@ -324,3 +342,4 @@ Each run that decided something has a short record.
 * ``25_candidate.rst``: run 25, whose start rebuild missed run 19's sums three times; the cause (handle order of release 1.1's lane head nets follows the heap, and the heap the environment, which carried BASE_COMMIT), tree-stage runs from run 19's placement, and the fix
 * ``26_release.rst``: release 1.2, run 26, SIGNOFF PASS with every own check, --record, --release and make handoff; the start matched run 19 at the first rebuild; the ECO layout byte for byte trial 24a's; ECO figures, timing, clocks and power against run 19, with ``26_worst_paths.txt``, ``26_handoff.txt`` and the layout picture
 * ``27_release.rst``: release 1.2.1, run 27: the divider loaded blocking in the RTL with the netlist and layout unchanged, the axil run's exact-edge cases and their failure on the previous RTL and in zero-delay gate-level simulation, the own stand-in, the latency sweep up to the deskew limit, SIGNOFF OPEN on the two listed items, with ``27_handoff.txt``
+* ``28_bench.rst``: run 28, the bench's design assertions held off until the first core reset, the rejection sweep ordered by EB word times and the deskew run's wait counted from the relock pair, gate-level simulation retried, and the plain flow repeated to the tree stage and run once to GDS, with ``28_plain_layout.png``

@@ -77,6 +77,17 @@ SIGNOFF FAIL on exactly the two open items (28 passed), and `make handoff`
 built every view and read each back (`check_handoff: PASS`,
 `runs/27_handoff.txt`), with the report and view sizes of run 26.
 
+Run 28 (`runs/28_bench.rst`) ran `make signoff` on commit 272a5da, whose
+changes since 47cc72a are to the testbench and the documents. Every stage
+was current, and it ended with the same verdict, the same two open items,
+the recorded figures unchanged (record 17 of 17) and every own check
+passed. Gate-level simulation run alone on 473d9d6 gave the same six
+failing checks, so its `tool:` row stays. The bench now keeps the design's
+assertions off until the first core reset has acted, orders the
+backpressure run's rejection sweep by EB word times and counts the deskew
+run's relock wait from the pair at which lane 1 can lock again, which ends
+the three failures that simulator seeds 5 and 27 gave.
+
 **Release 1.2** is commit 7640854, signed off by run 26
 (`runs/26_release.rst`). It makes revision 2 of the register interface (ID
 0x4450_4E02, abandoned pairs counted in PAIRS_DROPPED) as a functional ECO
@@ -275,11 +286,14 @@ weak:
   caller's environment, which the stage does not fix; the retry of three
   rebuilds stays as a guard.
 - The current flow's `clock_flatten_tree` orders those instances by name
-  (`clock_by_name`, commit 3cd06eb). Its tree stage ran once on the revised
-  RTL at 4 threads and put each lane head net's leaves in name order; the
-  current flow has not been run past the tree stage with it, and no two
-  runs of it have been compared. The `lsort -unique` in `flow/scan.tcl`
-  only counts a first stage's sinks, so its order is not used.
+  (`clock_by_name`, commit 3cd06eb). Two runs of the current flow from
+  synthesis to the tree stage at 4 threads gave the same database at every
+  stage, and one run went on to the GDS (run 28). There sign-off's layout
+  and timing groups passed but for one shift-mode hold endpoint at FF,
+  -0.5 ps (`scan_in[4]` to a solver flop's scan input). The stages after
+  the tree ran once, so their repeatability is not known. The `lsort
+  -unique` in `flow/scan.tcl` only counts a first stage's sinks, so its
+  order is not used.
 - A release run needs the machine's memory to itself: run 24's rebuild was
   killed in detailed routing (21.7 GB) beside two sign-off runs, and run
   26's first sign-off run beside `--record` and `--release` (three sign-off
@@ -400,8 +414,8 @@ and records that report them were committed after it. `runs/signoff.csv`
 holds the figures that `signoff run --record` wrote on run 27's database.
 CI (`.ci/run`) passed on a clean clone of commit 47cc72a with an empty
 HOME in 25 minutes, run beside the sign-off run, and on a clean clone of
-commit 90f748e in 19 minutes; later commits change documents and
-records only.
+commit 272a5da (run 28's) in 20 minutes, beside the plain flow's detailed
+routing; later commits change documents and records only.
 `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
 is 4 (doc/spec.rst, section 10.4). Trial variants of the flow (c, e, p and x
 in `runs/04_clock_structure.rst`) ran by hand on copies of a placed or
