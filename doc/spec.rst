@@ -1421,9 +1421,8 @@ is ``BENCH PASS``. The twelve runs are listed below.
        PAIRS_DROPPED must rise by exactly two. The stream must resume
        within 4,000 cycles of the pair at which lane 1 can lock again by the
        rule of section 3.2, which the bench finds from the headers that it
-       sent. Then UHBR10 with lanes 1 and
-       3 half a pair (198 ns) behind, where the lanes lock, never align and
-       send nothing.
+       sent. Then UHBR10 with lanes 1 and 3 half a pair (198 ns) behind,
+       where the lanes lock, never align and send nothing.
      - Lane skew at the pins, pairs delivered and dropped
    * - ``+test=uncorrectable``
      - Three-error codewords (L = 2, no root) and codewords with syndromes
