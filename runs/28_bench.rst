@@ -105,6 +105,25 @@ the core cycle at which a pin event is seen, so steps inside the window
 stay undecided, and 3 of 40 seeds put a step that counts both drops in one
 cycle outside it.
 
+Mutant 29 and the latency watchdog
+==================================
+
+Mutant 29 (``push[1]`` inverted where the fourth place of the solver's order
+is written) is caught only by the latency run's last case, with lane 1 one
+core period behind. A scratch copy of the RTL with the mutant, its
+assertions made inert as in the mutation check, failed the latency run for
+every simulator seed from 1 to 40, and a probe showed lanes 0, 2 and 3
+pushed in one cycle and lane 1 alone into the fourth place in the next, in
+every seed. The unmutated RTL passed for the same seeds.
+
+Seeds 13 and 33 were stopped by the run's watchdog, at 31,000 ns, before the
+case's own check. The unmutated run with seed 33 ends at 30,664 ns, past the
+watchdog's 30,000 ns, and passed only because the watchdog is polled every
+microsecond. The watchdog of the latency run is now 40,000 ns (532f745).
+With it the case's own check caught the mutant for all 40 seeds (seed 13 at
+31,346.5 ns: ``first pair, lane 1 one cycle behind: 42 pairs completed
+after 9000 cycles, 43 expected``), and the unmutated RTL passed all 40.
+
 Plain flow
 ==========
 

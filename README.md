@@ -259,8 +259,10 @@ weak:
   cycles (457 cycles there, `runs/27_release.rst`).
 - The latency run's last case, which catches mutant 29, needs lane 1 exactly
   one core period behind the other lanes and traffic started within 0.15 ns
-  after a lane 1 launch. It held for every simulator seed tried (1, 2, 3, 5,
-  7 and 11).
+  after a lane 1 launch. On a scratch copy of the RTL with mutant 29, the
+  case failed for every simulator seed from 1 to 40, with lane 1 pushed
+  alone into the fourth place of the order in each (run 28). Seeds beyond
+  40 were not run.
 - All twelve runs pass with the simulator seeds 1 to 30, and with seeds 1
   to 10 and random initial values (`+verilator+rand+reset+2`), on the bench
   of run 28 (`runs/28_bench.rst`). The bench keeps the design's assertions
