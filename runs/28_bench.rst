@@ -3,15 +3,16 @@ Run 28: bench reset guard and lane-word timing, flow repeatability
 =================================================================
 
 Run 28 is ``make signoff`` on commit 272a5da, from 19:02 to 19:37 UTC on
-2026-12-26, on 8 threads, in a checkout whose build folder held run 27's
-start and ECO stages. Every ECO stage was current by its content stamp, so
-the layout, netlist and figures are run 27's. The commits since release
-1.2.1 change the testbench and the documents only.
+2026-12-26, and again on commit 532f745, after the latency run's watchdog
+changed, from 20:37 to 21:10, on 8 threads, in a checkout whose build
+folder held run 27's start and ECO stages. Every ECO stage was current by
+its content stamp, so the layout, netlist and figures are run 27's. The
+commits since release 1.2.1 change the testbench and the documents only.
 
 Verdict
 =======
 
-The last line of ``signoff run`` in ``make signoff``::
+The last line of ``signoff run`` in both invocations of ``make signoff``::
 
    SIGNOFF OPEN dpin (not signed off): 28 passed; open: gatesim, goals; not applicable: antenna, rebuilt, levels, faults
 
@@ -20,7 +21,8 @@ figures (``bench_latency_cycles`` 425, the axil run's six exact-edge checks
 in gate-level simulation). The record item passed against the committed
 ``runs/signoff.csv`` (17 of 17), mutants stayed at 28 of 30 and 18 of 20,
 lines at 100% and branches at 98.4%. Every own check passed (``own checks
-passed``, ``sim_netlist: PASS`` from four starts), and the command exited 0.
+passed``, ``sim_netlist: PASS`` from four starts), and the command exited 0,
+each time.
 
 Gate-level simulation was also run alone (``signoff run --only gatesim``,
 commit 473d9d6, 380 s) before the bench changed. It gave 22 of 24, with the
@@ -88,7 +90,7 @@ headers it sent, the pair at which lane 1 can lock again and counts the
 4,000 cycles from there (b2ee64f).
 
 ==============================================  =============  =============
-Survey on the bench binary built as sign-off    Release 1.2.1  Run 28
+Survey on the bench binary built as sign-off    Release 1.2.1  272a5da
 builds it                                       bench          bench
 ==============================================  =============  =============
 Twelve runs, seeds 1 to 30                      357 of 360     360 of 360

@@ -77,9 +77,9 @@ SIGNOFF FAIL on exactly the two open items (28 passed), and `make handoff`
 built every view and read each back (`check_handoff: PASS`,
 `runs/27_handoff.txt`), with the report and view sizes of run 26.
 
-Run 28 (`runs/28_bench.rst`) ran `make signoff` on commit 272a5da, whose
-changes since 47cc72a are to the testbench and the documents. Every stage
-was current, and it ended with the same verdict, the same two open items,
+Run 28 (`runs/28_bench.rst`) ran `make signoff` on commits 272a5da and
+532f745, whose changes since 47cc72a are to the testbench and the
+documents. Every stage was current, and each ended with the same verdict, the same two open items,
 the recorded figures unchanged (record 17 of 17) and every own check
 passed. Gate-level simulation run alone on 473d9d6 gave the same six
 failing checks, so its `tool:` row stays. The bench now keeps the design's
@@ -265,9 +265,10 @@ weak:
   40 were not run.
 - All twelve runs pass with the simulator seeds 1 to 30, and with seeds 1
   to 10 and random initial values (`+verilator+rand+reset+2`), on the bench
-  of run 28 (`runs/28_bench.rst`). The bench keeps the design's assertions
-  off until the first core reset has acted. Sign-off runs the bench with
-  its own seed and starts.
+  of 272a5da (`runs/28_bench.rst`). Only the latency run's watchdog changed
+  after it, and that run passes for seeds 1 to 40 on the bench of 532f745.
+  The bench keeps the design's assertions off until the first core reset
+  has acted. Sign-off runs the bench with its own seed and starts.
 - The backpressure run's rejection sweep accepts a rise of one or two when
   the EB word that ends the lock-losing header and the first EB word that
   completes the next pair's first symbol group are launched within a 3 ns
@@ -416,8 +417,9 @@ and records that report them were committed after it. `runs/signoff.csv`
 holds the figures that `signoff run --record` wrote on run 27's database.
 CI (`.ci/run`) passed on a clean clone of commit 47cc72a with an empty
 HOME in 25 minutes, run beside the sign-off run, and on a clean clone of
-commit 272a5da (run 28's) in 20 minutes, beside the plain flow's detailed
-routing; later commits change documents and records only.
+commit 272a5da in 20 minutes, beside the plain flow's detailed routing,
+and on a clean clone of commit 32a0650 in 23 minutes, beside run 28's
+second sign-off run; later commits change documents and records only.
 `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
 is 4 (doc/spec.rst, section 10.4). Trial variants of the flow (c, e, p and x
 in `runs/04_clock_structure.rst`) ran by hand on copies of a placed or
