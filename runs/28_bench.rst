@@ -1,6 +1,6 @@
-=================================================================
+==================================================================
 Run 28: bench reset guard and lane-word timing, flow repeatability
-=================================================================
+==================================================================
 
 Run 28 is ``make signoff`` on commit 272a5da, from 19:02 to 19:37 UTC on
 2026-12-26, and again on commit 532f745, after the latency run's watchdog
