@@ -34,30 +34,40 @@ ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 .PHONY: do-eco-base do-eco-synth do-eco-patch do-eco-repair do-eco-route do-eco-reroute do-eco-fill do-eco-final
 
 eco-base:
-	$(ECO_STEP) $(BASE_STAMP) flow/eco_base.sha256 -- $(ECO_MAKE) do-eco-base
+	$(ECO_STEP) $(BASE_STAMP) flow/eco_base.sha256 flow/eco_base.patch flow/eco_base_order.tcl \
+	    -- $(ECO_MAKE) do-eco-base
 
-# The release's own make builds it, with nothing of this checkout's make
-# settings in its environment, and its DEF and netlist must match run 19's.
-# Release 1.1's tree stage orders the pins of the lane head nets by object
-# handle. SWIG writes a handle's address low byte first, so the order
-# follows where the heap puts those cells, and that moves with the
-# environment's contents. From run 19's placed database the tree stage
-# gave run 19's database in four runs without BASE_COMMIT in the
-# environment, and another one with it; run 25's third rebuild, which
-# exported it as a make variable, placed identically to run 19 and then
-# left it at the tree stage. BASE_COMMIT is therefore not passed on. A rebuild
-# that misses the sums is still thrown away and built again, three times
-# at most.
+# Release 1.1's make builds it, with nothing of this checkout's make
+# settings in its environment, and its tree-stage database, DEF and netlist
+# must match run 19's sums. Release 1.1's tree stage sorted three lists of
+# instances with lsort -unique on their object handles, which hold the
+# objects' addresses, so those orders followed the heap's layout and with it
+# the process's environment. flow/eco_base.patch makes it take the lane leaf
+# buffers in the order of flow/eco_base_order.tcl, which
+# scripts/eco_base_order.tcl wrote from run 19's tree-stage database, and
+# the other two lists in name order; nothing else of release 1.1's flow
+# changes. A rebuild that misses a sum stops the stage.
 do-eco-base:
-	for attempt in 1 2 3; do \
-	    rm -rf $(BASE_WORK) && mkdir -p $(BASE_WORK) || exit 1; \
-	    git archive $(BASE_COMMIT) | tar -x -C $(BASE_WORK) || exit 1; \
-	    env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u FLOW_VARIANT -u FLOW_WORK -u BASE_COMMIT \
-	        $(MAKE) -C $(BASE_WORK) final || exit 1; \
-	    if (cd $(BASE_RESULTS) && sha256sum -c $(CURDIR)/flow/eco_base.sha256); then exit 0; fi; \
-	    echo "eco base: rebuild $$attempt missed run 19's sums"; \
-	done; \
-	exit 1
+	git cat-file -e $(BASE_COMMIT)^{commit} || \
+	    { echo "eco base: commit $(BASE_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(BASE_WORK) && mkdir -p $(BASE_WORK)
+	git archive -o $(BASE_WORK).tar $(BASE_COMMIT)
+	tar -xf $(BASE_WORK).tar -C $(BASE_WORK) && rm $(BASE_WORK).tar
+	cp flow/eco_base_order.tcl $(BASE_WORK)/flow/clock_base_order.tcl
+	patch -d $(BASE_WORK) -p1 -s --no-backup-if-mismatch < flow/eco_base.patch
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u FLOW_VARIANT -u FLOW_WORK -u BASE_COMMIT \
+	    $(MAKE) -C $(BASE_WORK) final
+	cd $(BASE_RESULTS) && sha256sum -c $(CURDIR)/flow/eco_base.sha256 || \
+	    { echo "eco base: the rebuild missed run 19's sums"; exit 1; }
+
+# The order file comes from the tree-stage database of a start whose sums
+# matched run 19's.
+.PHONY: eco-base-order
+eco-base-order: eco-base
+	ODB=$(abspath $(BASE_RESULTS)/4_1_cts.odb) \
+	SHA256=$$(sha256sum $(BASE_RESULTS)/4_1_cts.odb | cut -d' ' -f1) \
+	OUT=flow/eco_base_order.tcl \
+	    openroad -no_init -exit scripts/eco_base_order.tcl
 
 # -----------------------------------------------------------------------------
 # Resynthesis of the revised RTL with the release's settings

@@ -393,8 +393,9 @@ report, a review or a failing test.
 The project needs the machine's installed tools: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform
 (`$FLOW_HOME`), OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog,
-KLayout, and Python 3 with pytest and docutils (Debian's `python3-pytest` and
-`python3-docutils`, which `.ci/run` installs).
+KLayout, Tcl's `tclsh`, GNU `patch`, and Python 3 with pytest and docutils
+(Debian's `tcl`, `patch`, `python3-pytest` and `python3-docutils`, which
+`.ci/run` installs).
 
 ## Use
 
