@@ -755,10 +755,12 @@ The findings are listed in the following table.
        ``BASE_COMMIT`` in the environment and another with it, and the
        start stage had exported it to release 1.1's make since run 20.
        Commit 7640854 stopped that; run 26's first rebuild matched
-       (``6_final.def: OK``, ``6_final.v: OK``, 74 minutes). The order
-       still depends on the caller's environment, which the stage does not
-       fix.
-     - Base rebuild of run 20; runs 24, 25 and 26
+       (``6_final.def: OK``, ``6_final.v: OK``, 74 minutes). The start
+       stage now applies ``flow/eco_base.patch``, which replaces release
+       1.1's three sorts on handles in the tree stage by run 19's leaf
+       buffer order (``flow/eco_base_order.tcl``) and name order, and
+       checks the tree-stage database's sum as well (run 29).
+     - Base rebuild of run 20; runs 24, 25, 26 and 29
    * - E6
      - The requirements keep the frozen design's RTL and scripts as they
        are and put an ECO's RTL change in a patch under ``eco/`` that make

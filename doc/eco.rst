@@ -45,20 +45,23 @@ adds 818 cells and sweeps 523.
 ========
 
 The start is release 1.1's routed database, rebuilt by release 1.1's own
-flow from commit 97d6dcc at 8 threads in ``build/base``. The stage checks
-the rebuilt ``6_final.def`` and ``6_final.v`` against run 19's SHA-256 sums
-(``flow/eco_base.sha256``). Release 1.1's tree stage orders the pins of the
-four lane head nets by object handle. A handle is the object's address
-written low byte first, so the order follows the heap's layout, which
-follows the process's environment: the tree stage run from run 19's placed
-database gave run 19's database whenever the environment lacked
-``BASE_COMMIT``, and another one with it (``runs/25_candidate.rst``).
-Runs 24 and 25 passed ``BASE_COMMIT`` to the sub-make, which exported it,
-and missed the sums; the stage now neither passes nor exports it. A
-rebuild that misses the sums is still thrown away and built again, and the
-stage stops after three misses. The released layout is
-never rebuilt from the revised RTL, while the plain flow (``make place`` in
-CI, ``make final``) runs the revised RTL from synthesis.
+flow from commit 97d6dcc at 8 threads in ``build/base``, with one patch.
+Release 1.1's tree stage sorted three lists of instances with ``lsort
+-unique`` on their object handles: the leaf buffers of the four lane head
+nets, the lanes' clock gates, and the cells in front of a register that it
+swaps to SLVT. A handle is the object's address written low byte first, so
+those orders followed the heap's layout, and that followed the process's
+environment. The stage applies ``flow/eco_base.patch`` to the archived
+flow: the leaf buffers are reconnected in the order that
+``flow/eco_base_order.tcl`` lists by name, and the other two lists are
+taken in name order. ``scripts/eco_base_order.tcl``, which ``make
+eco-base-order`` runs, wrote that file from the tree-stage database of a
+rebuild whose sums matched run 19's. Nothing else of release 1.1's flow
+changes. The stage checks the rebuilt ``4_1_cts.odb``, ``6_final.def`` and
+``6_final.v`` against run 19's SHA-256 sums (``flow/eco_base.sha256``) and
+stops on a miss (``runs/29_start.rst``). The released layout is never
+rebuilt from the revised RTL, while the plain flow (``make place`` in CI,
+``make final``) runs the revised RTL from synthesis.
 
 3. Patch method
 ===============

@@ -315,6 +315,15 @@ from the stage named. Area is standard-cell area without tap and fill cells.
      - 0
      - 0 (sign-off)
      - 8,537 (sign-off)
+   * - 29
+     - b67622e
+     - make signoff on a clean clone in an environment of its own: start rebuilt with release 1.1's handle sorts replaced, run 19's sums at the first attempt, ECO layout byte for byte run 27's, SIGNOFF OPEN (28 passed; open: the same two items), record 17 of 17, every own check
+     - +37.2 (sign-off)
+     - 0 (sign-off)
+     - +3.8 func, +3.8 shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,609 (sign-off)
 
 2. Records
 ==========
@@ -343,3 +352,4 @@ Each run that decided something has a short record.
 * ``26_release.rst``: release 1.2, run 26, SIGNOFF PASS with every own check, --record, --release and make handoff; the start matched run 19 at the first rebuild; the ECO layout byte for byte trial 24a's; ECO figures, timing, clocks and power against run 19, with ``26_worst_paths.txt``, ``26_handoff.txt`` and the layout picture
 * ``27_release.rst``: release 1.2.1, run 27: the divider loaded blocking in the RTL with the netlist and layout unchanged, the axil run's exact-edge cases and their failure on the previous RTL and in zero-delay gate-level simulation, the own stand-in, the latency sweep up to the deskew limit, SIGNOFF OPEN on the two listed items, with ``27_handoff.txt``
 * ``28_bench.rst``: run 28, the bench's design assertions held off until the first core reset, the rejection sweep ordered by EB word times and the deskew run's wait counted from the relock pair, gate-level simulation retried, and the plain flow repeated to the tree stage and run once to GDS, with ``28_plain_layout.png``
+* ``29_start.rst``: run 29, release 1.1's tree stage ordered by handle in three places and the patch that orders it by run 19's list and by name, tree-stage runs in three environments, and make signoff on a clean clone in an environment of its own that rebuilt the start to run 19's sums and gave run 27's layout

@@ -88,6 +88,16 @@ backpressure run's rejection sweep by EB word times and counts the deskew
 run's relock wait from the pair at which lane 1 can lock again, which ends
 the three failures that simulator seeds 5 and 27 gave.
 
+Run 29 (`runs/29_start.rst`) ran `make signoff` on a clean clone of
+b67622e with an empty build folder, in an environment of its own (`env
+-i`, an empty HOME and an added variable) in which release 1.1's
+unpatched tree stage gives another database. The start stage, which now
+applies `flow/eco_base.patch` to release 1.1's flow, matched run 19's
+tree-stage database, DEF and netlist at the first rebuild; the ECO stages
+gave run 27's `6_final.def` and `6_final.v` byte for byte; sign-off ended
+with the verdict above (record 17 of 17), every own check passed, and the
+make exited 0.
+
 **Release 1.2** is commit 7640854, signed off by run 26
 (`runs/26_release.rst`). It makes revision 2 of the register interface (ID
 0x4450_4E02, abandoned pairs counted in PAIRS_DROPPED) as a functional ECO
@@ -192,10 +202,10 @@ insertion at SS 339.6 to 331.5 ps. `runs/19_release.rst` has the tables by
 class, group and domain.
 
 **Release 1.1** (commit 97d6dcc, run 19, `runs/19_release.rst`, rebuilt
-by `make eco-base` as release 1.2's start), **release 1.0.1** (commit
-2b2411c, run 10, `runs/10_release.rst`) and **release 1.0** (commit
-51e767b, run 09, `runs/09_release.rst`) stay reproducible from their
-commits.
+by `make eco-base` with `flow/eco_base.patch` as release 1.2's start),
+**release 1.0.1** (commit 2b2411c, run 10, `runs/10_release.rst`) and
+**release 1.0** (commit 51e767b, run 09, `runs/09_release.rst`) stay
+reproducible from their commits.
 
 | Target | Limit | Measured (run 27, release 1.2.1; layout byte for byte run 26's) | Source | Met |
 | --- | --- | --- | --- | --- |
@@ -276,18 +286,18 @@ weak:
   at which a pin event is seen. A counter that loses one of two drops
   counted in the same cycle is caught only where a step falls outside that
   window, which 3 of 40 simulator seeds gave in the probe runs.
-- Release 1.2's start is release 1.1 rebuilt by release 1.1's flow, whose
-  `clock_flatten_tree` orders the pins of the lane head nets with `lsort
-  -unique` on object handles. A handle is the object's address written low
-  byte first, so the order follows the heap's layout, and that follows the
-  process's environment. Runs 24 and 25 (three rebuilds) missed run 19's
-  sums because the start stage exported `BASE_COMMIT` to release 1.1's
-  make; from run 19's placed database the tree stage gave run 19's
-  database in four runs without it and another with it
-  (`runs/25_candidate.rst`). Since 7640854 the stage no longer passes it,
-  and run 26's first rebuild matched. The order still depends on the
-  caller's environment, which the stage does not fix; the retry of three
-  rebuilds stays as a guard.
+- Release 1.2's start is release 1.1 rebuilt by release 1.1's flow with
+  `flow/eco_base.patch`. Release 1.1's tree stage sorted three instance
+  lists by object handle, that is by address, so its result followed the
+  heap's layout and with it the process's environment; the patch takes the
+  lane leaf buffers in run 19's order (`flow/eco_base_order.tcl`) and the
+  other two lists by name. In run 29 the patched tree stage gave run 19's
+  tree-stage database in three environments, two of which gave another
+  database without the patch, and `make signoff` on a clean clone rebuilt
+  the start to run 19's sums at the first attempt (`runs/29_start.rst`).
+  All of these ran on one machine of the project's kind; another kind of
+  machine was not tried. A start that misses a sum stops `make eco-base`, and `make
+  signoff` with it.
 - The current flow's `clock_flatten_tree` orders those instances by name
   (`clock_by_name`, commit 3cd06eb). Two runs of the current flow from
   synthesis to the tree stage at 4 threads gave the same database at every
@@ -406,7 +416,8 @@ KLayout, Tcl's `tclsh`, GNU `patch`, and Python 3 with pytest and docutils
 | `make place` / `cts` / `route` | The stages of the full flow on the current RTL (variant `base`), as release 1.1 ran them |
 | `make eco` | The full flow's functional hold stages (one corner a session), shift-mode hold stage, routing, and the routed stage that reports each mode and corner's slack with the sign-off constraints |
 | `make final` | The full flow to GDS on the current RTL; not the release layout |
-| `make eco-base` | Release 1.1's routed database, built by its own flow from commit 97d6dcc in `build/base` and checked against run 19's DEF and netlist sums (`flow/eco_base.sha256`) |
+| `make eco-base` | Release 1.1's routed database, built by its own flow from commit 97d6dcc with `flow/eco_base.patch` in `build/base` and checked against run 19's tree-stage database, DEF and netlist sums (`flow/eco_base.sha256`) |
+| `make eco-base-order` | Writes `flow/eco_base_order.tcl`, the lane leaf buffer order that the patch gives release 1.1's tree stage, from the start's tree-stage database |
 | `make eco-layout` | Release 1.2's layout: revision 2 patched into release 1.1's routed database (`flow/eco.mk`, `doc/eco.rst`), variant `eco` |
 | `make eco-report` | Cells and wires changed against the start, and the layout picture with the patch and the spares marked, in `build/reports/eco/` |
 | `make signoff` | `make eco-layout`, then `signoff run` and the project's own checks on the ECO database, the gate-level stand-in (`make sim-netlist`) among them |
@@ -416,11 +427,11 @@ The figures in this README and in `doc/` name the run that made them; the
 release 1.2.1 figures come from run 27 on commit 47cc72a, and the documents
 and records that report them were committed after it. `runs/signoff.csv`
 holds the figures that `signoff run --record` wrote on run 27's database.
-CI (`.ci/run`) passed on a clean clone of commit 47cc72a with an empty
-HOME in 25 minutes, run beside the sign-off run, and on a clean clone of
-commit 272a5da in 20 minutes, beside the plain flow's detailed routing,
-and on a clean clone of commit 32a0650 in 23 minutes, beside run 28's
-second sign-off run; later commits change documents and records only.
+CI (`.ci/run`) passed with an empty HOME on clean clones of commit 47cc72a
+(25 minutes, beside the sign-off run), 272a5da (20 minutes, beside the
+plain flow's detailed routing), 32a0650 (23 minutes, beside run 28's second
+sign-off run) and b67622e (13 minutes, beside run 29). The commits after
+b67622e change documents and records only.
 `build/` holds every generated file and is not committed. `SYMBOLS_PER_CYCLE`
 is 4 (doc/spec.rst, section 10.4). Trial variants of the flow (c, e, p and x
 in `runs/04_clock_structure.rst`) ran by hand on copies of a placed or
